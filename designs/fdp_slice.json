@@ -45,6 +45,7 @@
       "rtl/fdp_apb_slave.sv",
       "rtl/fdp_cfg_master.sv",
       "rtl/fdp_apb.sv",
+      "rtl/fdp_cfg_stage.sv",
       "rtl/fdp_top.sv",
       "model/fdp_ref_pkg.sv",
       "tb/fdp_tb_pkg.sv",

@@ -28,6 +28,7 @@
     "rtl/fdp_apb_slave.sv",
     "rtl/fdp_cfg_master.sv",
     "rtl/fdp_apb.sv",
+    "rtl/fdp_cfg_stage.sv",
     "rtl/fdp_top.sv"
   ],
   "inc": [],

@@ -72,7 +72,8 @@ Unit                   Function
 ``fdp_tx_pack``        Packs completions and read data into flits through the egress buffer and drives ``tx_``.
 ``fdp_apb``            APB4 port on ``pclk`` and configuration master on ``clk``, joined by a request and acknowledge handshake.
 ``fdp_core_ctrl``      Synchronisers of both resets into ``clk``, the core reset register and its registered copies, the epoch, the drain interval and ``core_ready``.
-``fdp_top``            The completion register, which holds the OR of the four slices' completion buses, and the side ORs of the request buses.
+``fdp_cfg_stage``      One for each slice, placed beside it. Registers the ``cfg_`` bus and ``REGION_SHIFT`` on the way to the slice and ``cfg_done``, ``cfg_err`` and ``cfg_rdata`` on the way back, because the configuration master at the west edge is up to four slice widths away.
+``fdp_top``            The completion register, which holds the OR of the four slices' completion buses, the side ORs of the request buses, and one register on each counter increment on its way to the configuration master.
 Wrappers               ``fdp_reset_sync``, ``fdp_sync``, ``fdp_clock_gate``, and the three SRAM wrappers.
 =====================  ========================================================
 
@@ -348,6 +349,13 @@ skid register and the output register. Beat 0 of a flit enters the output
 register only together with beat 1 entering the skid register, and only when
 no write queue is full, so beats 2 and 3 always find their macros free and a
 started flit leaves without a gap.
+
+The output register hands each beat to a link stage of two registers, the
+head, which drives ``tx_``, and a spare. The output register is released
+whenever the spare is empty, and a beat that the head cannot take while the
+link stalls waits in the spare. ``tx_ready`` therefore steers only the link
+stage, and the read order and the macro addresses never depend on it in the
+same cycle. The stage adds one cycle to a completion's way out.
 
 6.2 Models and read-during-write
 --------------------------------

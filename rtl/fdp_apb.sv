@@ -38,7 +38,7 @@ module fdp_apb
   output logic [1:0]          src_window,
   output logic [5:0]          region_shift,
 
-  // Slice configuration bus: cfg_valid per slice from registers, answers registered here
+  // Slice configuration bus, registered in each slice's stage
   output logic [3:0]          cfg_valid,
   output logic                cfg_write,
   output logic [1:0]          cfg_sel,

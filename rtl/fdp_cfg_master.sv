@@ -28,7 +28,7 @@ module fdp_cfg_master
   output logic [1:0]        src_window,
   output logic [5:0]        region_shift,
 
-  // Slice configuration bus
+  // Slice configuration bus, registered in each slice's stage
   output logic [3:0]        cfg_valid,
   output logic              cfg_write,
   output logic [1:0]        cfg_sel,
@@ -102,7 +102,6 @@ module fdp_cfg_master
 
   state_t      state;
   logic [1:0]  target;
-  logic        slice_done;
   logic        withdrawn;
   logic        start;
   logic        shift_bad;
@@ -111,17 +110,15 @@ module fdp_cfg_master
   logic        answer_flag;
   logic [31:0] answer_value;
   logic        answer_clk;
-  logic        issue_clk;
   logic [15:0] stale_count;
   logic [15:0] malformed_count;
 
   assign start     = (state == IDLE) && request_sync && !acknowledge;
   assign shift_bad = request_wdata[13:8] > 6'd35;
 
-  // Core registers answer at once; a slice answer is taken every cycle of the
-  // wait, and the one of its cfg_done cycle is kept.
+  // Core registers answer at once, a slice in its cfg_done cycle
   assign local_answer = start && (!core_ready || is_ctrl || is_stale || is_malformed);
-  assign answer_load  = local_answer || ((state == SLICE) && !slice_done);
+  assign answer_load  = local_answer || ((state == SLICE) && cfg_done[target]);
 
   always_comb begin
     answer_flag  = 1'b0;
@@ -145,16 +142,12 @@ module fdp_cfg_master
     if (!rst_n) begin
       state        <= IDLE;
       target       <= '0;
-      slice_done   <= 1'b0;
       withdrawn    <= 1'b0;
       acknowledge  <= 1'b0;
-      cfg_valid    <= '0;
       src_window   <= '0;
       region_shift <= '0;
     end else begin
-      cfg_valid  <= '0;
-      slice_done <= (state == SLICE) && cfg_done[target];
-      withdrawn  <= (state != IDLE) && (withdrawn || !request_sync);
+      withdrawn <= (state != IDLE) && (withdrawn || !request_sync);
 
       case (state)
         IDLE: begin
@@ -165,13 +158,12 @@ module fdp_cfg_master
               region_shift <= request_wdata[13:8];
             end
           end else if (start) begin
-            state            <= SLICE;
-            target           <= slice;
-            cfg_valid[slice] <= 1'b1;
+            state  <= SLICE;
+            target <= slice;
           end
         end
         SLICE: begin
-          if (slice_done) begin
+          if (cfg_done[target]) begin
             state <= ANSWER;
           end
         end
@@ -209,19 +201,17 @@ module fdp_cfg_master
     answer_rdata <= answer_value;
   end
 
-  fdp_clock_gate u_issue_gate (
-    .clk         (clk),
-    .enable      (start && !local_answer),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clk)
-  );
-
-  always_ff @(posedge issue_clk) begin
-    cfg_write <= request_write;
-    cfg_sel   <= select;
-    cfg_index <= index;
-    cfg_wdata <= request_wdata;
+  // The request fields are held while the request is high, so the stages
+  // take them straight from the APB domain's registers.
+  always_comb begin
+    cfg_valid        = '0;
+    cfg_valid[slice] = start && !local_answer;
   end
+
+  assign cfg_write = request_write;
+  assign cfg_sel   = select;
+  assign cfg_index = index;
+  assign cfg_wdata = request_wdata;
 
   // ---------------------------------------------------------------------------
   // Counters

@@ -125,6 +125,7 @@ module fdp_top
   logic [1:0][15:0]             cpl_tag;
   logic [1:0][2:0]              cpl_status;
   logic [1:0]                   cpl_read;
+  logic [1:0]                   cpl_long;
   logic [1:0][511:0]            cpl_data;
 
   logic [FDP_SLICES-1:0]        cfg_valid;
@@ -138,13 +139,52 @@ module fdp_top
   logic [1:0]                   src_window;
   logic [5:0]                   region_shift;
 
+  logic [FDP_SLICES-1:0]        slice_cfg_valid;
+  logic [FDP_SLICES-1:0]        slice_cfg_write;
+  logic [3:0][1:0]              slice_cfg_sel;
+  logic [3:0][8:0]              slice_cfg_index;
+  logic [3:0][31:0]             slice_cfg_wdata;
+  logic [3:0][5:0]              slice_region_shift;
+  logic [FDP_SLICES-1:0]        slice_cfg_done;
+  logic [FDP_SLICES-1:0]        slice_cfg_err;
+  logic [3:0][31:0]             slice_cfg_rdata;
+
   logic                         stale_increment;
   logic [2:0]                   malformed_increment;
+  logic                         stale_counted;
+  logic [2:0]                   malformed_counted;
 
   // --------------------------------------------------------------------------
   // Slices, west to east
   // --------------------------------------------------------------------------
+  // The configuration master sits at the west edge, up to four slice widths
+  // from a slice, so each slice gets its own register stage on the bus. The
+  // master waits for cfg_done, which takes the extra cycles.
   for (genvar s = 0; s < FDP_SLICES; s++) begin : g_slice
+    fdp_cfg_stage u_cfg_stage (
+      .clk                 (clk),
+      .rst_n               (unit_rst_n),
+      .scan_en             (scan_en),
+      .master_valid        (cfg_valid[s]),
+      .master_write        (cfg_write),
+      .master_sel          (cfg_sel),
+      .master_index        (cfg_index),
+      .master_wdata        (cfg_wdata),
+      .master_region_shift (region_shift),
+      .master_done         (cfg_done[s]),
+      .master_err          (cfg_err[s]),
+      .master_rdata        (cfg_rdata[s]),
+      .slice_valid         (slice_cfg_valid[s]),
+      .slice_write         (slice_cfg_write[s]),
+      .slice_sel           (slice_cfg_sel[s]),
+      .slice_index         (slice_cfg_index[s]),
+      .slice_wdata         (slice_cfg_wdata[s]),
+      .slice_region_shift  (slice_region_shift[s]),
+      .slice_done          (slice_cfg_done[s]),
+      .slice_err           (slice_cfg_err[s]),
+      .slice_rdata         (slice_cfg_rdata[s])
+    );
+
     fdp_slice u_slice (
       .clk              (clk),
       .rst_n            (slice_rst_n[s]),
@@ -179,15 +219,15 @@ module fdp_top
       .cpl_status       (slice_cpl_status[s]),
       .cpl_read         (slice_cpl_read[s]),
       .cpl_data         (slice_cpl_data[s]),
-      .cfg_valid        (cfg_valid[s]),
-      .cfg_write        (cfg_write),
-      .cfg_sel          (cfg_sel),
-      .cfg_index        (cfg_index),
-      .cfg_wdata        (cfg_wdata),
-      .cfg_done         (cfg_done[s]),
-      .cfg_err          (cfg_err[s]),
-      .cfg_rdata        (cfg_rdata[s]),
-      .cfg_region_shift (region_shift),
+      .cfg_valid        (slice_cfg_valid[s]),
+      .cfg_write        (slice_cfg_write[s]),
+      .cfg_sel          (slice_cfg_sel[s]),
+      .cfg_index        (slice_cfg_index[s]),
+      .cfg_wdata        (slice_cfg_wdata[s]),
+      .cfg_done         (slice_cfg_done[s]),
+      .cfg_err          (slice_cfg_err[s]),
+      .cfg_rdata        (slice_cfg_rdata[s]),
+      .cfg_region_shift (slice_region_shift[s]),
       .cfg_ready        (slice_cfg_ready[s])
     );
   end : g_slice
@@ -297,6 +337,9 @@ module fdp_top
   logic [15:0]           cpl_held_tag;
   logic [2:0]            cpl_held_status;
   logic                  cpl_held_read;
+  logic                  cpl_held_long;
+  logic [2:0]            cpl_held_status_next;
+  logic                  slice_cpl_long;
   logic [511:0]          cpl_held_data;
 
   always_ff @(posedge clk) begin
@@ -318,11 +361,18 @@ module fdp_top
     .gated_clk   (cpl_clk)
   );
 
+  assign cpl_held_status_next = slice_cpl_status[0] | slice_cpl_status[1] | slice_cpl_status[2] | slice_cpl_status[3];
+
+  // A read completion with data takes five slots. The packer's slot
+  // arithmetic starts from this flag, so it is decoded ahead of the register.
+  assign slice_cpl_long = (|slice_cpl_read) &&
+                          ((cpl_held_status_next == ST_OK) || (cpl_held_status_next == ST_MEMERR));
+
   always_ff @(posedge cpl_clk) begin
+    cpl_held_long   <= slice_cpl_long;
     cpl_held_dstid  <= slice_cpl_dstid[0] | slice_cpl_dstid[1] | slice_cpl_dstid[2] | slice_cpl_dstid[3];
     cpl_held_tag    <= slice_cpl_tag[0] | slice_cpl_tag[1] | slice_cpl_tag[2] | slice_cpl_tag[3];
-    cpl_held_status <= slice_cpl_status[0] | slice_cpl_status[1] | slice_cpl_status[2]
-                       | slice_cpl_status[3];
+    cpl_held_status <= cpl_held_status_next;
     cpl_held_read   <= |slice_cpl_read;
     cpl_held_data   <= slice_cpl_data[0] | slice_cpl_data[1] | slice_cpl_data[2] | slice_cpl_data[3];
   end
@@ -333,6 +383,7 @@ module fdp_top
   assign cpl_tag    = {16'd0, cpl_held_tag};
   assign cpl_status = {3'd0, cpl_held_status};
   assign cpl_read   = {1'b0, cpl_held_read};
+  assign cpl_long   = {1'b0, cpl_held_long};
   assign cpl_data   = {512'd0, cpl_held_data};
 
   // --------------------------------------------------------------------------
@@ -352,6 +403,7 @@ module fdp_top
     .cpl_tag    (cpl_tag),
     .cpl_status (cpl_status),
     .cpl_read   (cpl_read),
+    .cpl_long   (cpl_long),
     .cpl_data   (cpl_data),
     .tx_valid   (pack_tx_valid),
     .tx_ready   (tx_ready),
@@ -364,6 +416,18 @@ module fdp_top
   // --------------------------------------------------------------------------
   // APB registers and slice configuration
   // --------------------------------------------------------------------------
+  // The counters sit with the configuration master at the west edge, so the
+  // increments from the link and memory sides are registered once on the way.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      stale_counted     <= 1'b0;
+      malformed_counted <= '0;
+    end else begin
+      stale_counted     <= stale_increment;
+      malformed_counted <= malformed_increment;
+    end
+  end
+
   fdp_apb u_apb (
     .pclk                (pclk),
     .presetn             (presetn),
@@ -383,8 +447,8 @@ module fdp_top
     .rst_n               (unit_rst_n),
     .core_ready          (core_ready),
     .epoch               (epoch),
-    .stale_increment     (stale_increment),
-    .malformed_increment (malformed_increment),
+    .stale_increment     (stale_counted),
+    .malformed_increment (malformed_counted),
     .src_window          (src_window),
     .region_shift        (region_shift),
     .cfg_valid           (cfg_valid),

@@ -22,6 +22,7 @@ module fdp_tx_pack
   input  logic [1:0][15:0]    cpl_tag,
   input  logic [1:0][2:0]     cpl_status,
   input  logic [1:0]          cpl_read,
+  input  logic [1:0]          cpl_long,
   input  logic [1:0][511:0]   cpl_data,
 
   // Link egress
@@ -82,7 +83,7 @@ module fdp_tx_pack
   assign arrival_read   = cpl_read[0] | cpl_read[1];
   assign arrival_data   = cpl_data[0] | cpl_data[1];
 
-  assign long_form = arrival && arrival_read && ((arrival_status == ST_OK) || (arrival_status == ST_MEMERR));
+  assign long_form = arrival && (cpl_long[0] || cpl_long[1]);
 
   assign header_slot = {long_form, arrival_read, arrival_status, arrival_tag, arrival_dstid, OP_COMPLETION};
 
@@ -283,6 +284,7 @@ module fdp_tx_pack
   logic [1:0]         skid_index;
   logic [511:0]       skid_data;
 
+  logic               spare_valid;
   logic               consume;
   logic [511:0]       pending_data;
   logic               candidate;
@@ -302,7 +304,7 @@ module fdp_tx_pack
   logic               read_second;
   logic               free_flit;
 
-  assign consume      = out_valid && tx_ready && core_ready;
+  assign consume      = out_valid && !spare_valid;
   assign pending_data = pending_index[0] ? {read_data[3], read_data[2]} : {read_data[1], read_data[0]};
 
   // Next beat in order for the output register: skid first, then the macros
@@ -590,8 +592,65 @@ module fdp_tx_pack
     end
   end
 
-  assign tx_valid = out_valid && core_ready;
-  assign tx_sof   = out_sof;
-  assign tx_data  = out_data;
+  // ---------------------------------------------------------------------------
+  // Link output stage
+  // ---------------------------------------------------------------------------
+  // tx_ready steers only this stage. The beat register above is released by
+  // the spare register's state alone, so a beat it hands over while the link
+  // stalls waits in the spare register, and the read order never sees
+  // tx_ready.
+
+  logic         send;
+  logic         head_valid;
+  logic         head_sof;
+  logic [511:0] head_data;
+  logic         head_load;
+  logic         spare_sof;
+  logic [511:0] spare_data;
+  logic         spare_load;
+  logic         head_clk;
+  logic         spare_clk;
+
+  assign send       = head_valid && tx_ready && core_ready;
+  assign head_load  = (!head_valid || send) && (spare_valid || consume);
+  assign spare_load = consume && head_valid && !send;
+
+  fdp_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  fdp_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_sof  <= spare_valid ? spare_sof : out_sof;
+    head_data <= spare_valid ? spare_data : out_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_sof  <= out_sof;
+    spare_data <= out_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid  <= (head_valid && !send) || spare_valid || consume;
+      spare_valid <= spare_load || (spare_valid && head_valid && !send);
+    end
+  end
+
+  assign tx_valid = head_valid && core_ready;
+  assign tx_sof   = head_sof;
+  assign tx_data  = head_data;
 
 endmodule
