@@ -350,12 +350,11 @@ register only together with beat 1 entering the skid register, and only when
 no write queue is full, so beats 2 and 3 always find their macros free and a
 started flit leaves without a gap.
 
-The output register hands each beat to a link stage of two registers, the
-head, which drives ``tx_``, and a spare. The output register is released
-whenever the spare is empty, and a beat that the head cannot take while the
-link stalls waits in the spare. ``tx_ready`` therefore steers only the link
-stage, and the read order and the macro addresses never depend on it in the
-same cycle. The stage adds one cycle to a completion's way out.
+The output register is a pair, a head register that drives ``tx_`` and a
+spare. A beat is taken whenever the spare is empty, and a beat that the head
+cannot take while the link stalls waits in the spare. ``tx_ready`` therefore
+steers only these two registers, and the read order and the macro addresses
+never depend on it in the same cycle.
 
 6.2 Models and read-during-write
 --------------------------------

@@ -264,7 +264,7 @@ module fdp_tx_pack
   // Read order
   // ---------------------------------------------------------------------------
   // Beats go in order through the macro outputs, a one-beat skid register and
-  // the output register. A read is issued only when its data has a place at
+  // the output registers. A read is issued only when its data has a place at
   // the next edge: the skid register, or for beat 1 of a flit not yet started
   // the pair 1 macro outputs, which then hold it. Beat 0 enters the output
   // register only together with beat 1 entering the skid register. Beats 2
@@ -276,16 +276,12 @@ module fdp_tx_pack
   logic [1:0]         pending_index;
   logic               held;
   logic [3:0][255:0]  read_data;
-  logic               out_valid;
-  logic               out_sof;
-  logic [511:0]       out_data;
   logic [31:0]        out_header;
   logic               skid_valid;
   logic [1:0]         skid_index;
   logic [511:0]       skid_data;
 
   logic               spare_valid;
-  logic               consume;
   logic [511:0]       pending_data;
   logic               candidate;
   logic [1:0]         candidate_index;
@@ -304,7 +300,6 @@ module fdp_tx_pack
   logic               read_second;
   logic               free_flit;
 
-  assign consume      = out_valid && !spare_valid;
   assign pending_data = pending_index[0] ? {read_data[3], read_data[2]} : {read_data[1], read_data[0]};
 
   // Next beat in order for the output register: skid first, then the macros
@@ -312,7 +307,7 @@ module fdp_tx_pack
   assign candidate_index = skid_valid ? skid_index : pending_index;
   assign candidate_data  = skid_valid ? skid_data : pending_data;
 
-  assign load = (!out_valid || consume) && candidate && ((candidate_index != 2'd0) || start_ready);
+  assign load = !spare_valid && candidate && ((candidate_index != 2'd0) || start_ready);
 
   // Skid register: the beat after the one the output register takes
   always_comb begin
@@ -529,11 +524,12 @@ module fdp_tx_pack
 
   logic [31:0]  beat_kinds;
   logic [511:0] beat_masked;
-  logic         out_clk;
+  logic         beat_sof;
   logic         header_clk;
   logic         skid_clk;
 
-  assign beat_kinds = (candidate_index == 2'd0) ? candidate_data[31:0] : out_header;
+  assign beat_sof   = candidate_index == 2'd0;
+  assign beat_kinds = beat_sof ? candidate_data[31:0] : out_header;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -547,16 +543,9 @@ module fdp_tx_pack
     end
   end
 
-  fdp_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
   fdp_clock_gate u_header_gate (
     .clk         (clk),
-    .enable      (load && (candidate_index == 2'd0)),
+    .enable      (load && beat_sof),
     .test_enable (scan_en),
     .gated_clk   (header_clk)
   );
@@ -568,10 +557,6 @@ module fdp_tx_pack
     .gated_clk   (skid_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    out_data <= beat_masked;
-  end
-
   always_ff @(posedge header_clk) begin
     out_header <= candidate_data[31:0];
   end
@@ -580,25 +565,14 @@ module fdp_tx_pack
     skid_data <= (skid_from_held || pending_index[0]) ? {read_data[3], read_data[2]} : {read_data[1], read_data[0]};
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_sof   <= 1'b0;
-    end else begin
-      out_valid <= load || (out_valid && !consume);
-      if (load) begin
-        out_sof <= candidate_index == 2'd0;
-      end
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Link output stage
   // ---------------------------------------------------------------------------
-  // tx_ready steers only this stage. The beat register above is released by
-  // the spare register's state alone, so a beat it hands over while the link
-  // stalls waits in the spare register, and the read order never sees
-  // tx_ready.
+  // The output register is a head register, which drives tx_, and a spare.
+  // A beat is taken whenever the spare is empty, and one that the head cannot
+  // take while the link stalls waits in the spare. tx_ready therefore steers
+  // only these two registers, and the read order never depends on it in the
+  // same cycle.
 
   logic         send;
   logic         head_valid;
@@ -612,8 +586,8 @@ module fdp_tx_pack
   logic         spare_clk;
 
   assign send       = head_valid && tx_ready && core_ready;
-  assign head_load  = (!head_valid || send) && (spare_valid || consume);
-  assign spare_load = consume && head_valid && !send;
+  assign head_load  = (!head_valid || send) && (spare_valid || load);
+  assign spare_load = load && head_valid && !send;
 
   fdp_clock_gate u_head_gate (
     .clk         (clk),
@@ -630,13 +604,13 @@ module fdp_tx_pack
   );
 
   always_ff @(posedge head_clk) begin
-    head_sof  <= spare_valid ? spare_sof : out_sof;
-    head_data <= spare_valid ? spare_data : out_data;
+    head_sof  <= spare_valid ? spare_sof : beat_sof;
+    head_data <= spare_valid ? spare_data : beat_masked;
   end
 
   always_ff @(posedge spare_clk) begin
-    spare_sof  <= out_sof;
-    spare_data <= out_data;
+    spare_sof  <= beat_sof;
+    spare_data <= beat_masked;
   end
 
   always_ff @(posedge clk) begin
@@ -644,7 +618,7 @@ module fdp_tx_pack
       head_valid  <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
-      head_valid  <= (head_valid && !send) || spare_valid || consume;
+      head_valid  <= (head_valid && !send) || spare_valid || load;
       spare_valid <= spare_load || (spare_valid && head_valid && !send);
     end
   end
