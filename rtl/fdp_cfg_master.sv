@@ -45,15 +45,28 @@ module fdp_cfg_master
   // The APB side has already refused unmapped addresses, bad strobes and
   // writes to read-only registers, so only core registers and tables arrive.
 
-  logic       request_sync;
-  logic       is_ctrl;
-  logic       is_stale;
-  logic       is_malformed;
-  logic       is_pool;
-  logic       is_permission;
-  logic [1:0] slice;
-  logic [1:0] select;
-  logic [8:0] index;
+  typedef enum logic [1:0] {
+    IDLE,
+    SLICE,
+    ANSWER,
+    HOLD
+  } state_t;
+
+  state_t      state;
+  logic        request_sync;
+  logic        copy_clk;
+  logic [15:2] held_address;
+  logic        held_write;
+  logic [31:0] held_wdata;
+
+  logic        is_ctrl;
+  logic        is_stale;
+  logic        is_malformed;
+  logic        is_pool;
+  logic        is_permission;
+  logic [1:0]  slice;
+  logic [1:0]  select;
+  logic [8:0]  index;
 
   fdp_sync u_request_sync (
     .clk      (clk),
@@ -61,26 +74,43 @@ module fdp_cfg_master
     .data_out (request_sync)
   );
 
-  assign is_ctrl       = request_address[15:2] == 14'h0002;
-  assign is_stale      = request_address[15:2] == 14'h0003;
-  assign is_malformed  = request_address[15:2] == 14'h0004;
-  assign is_pool       = request_address[15:4] == 12'h002;
-  assign is_permission = request_address[15:13] == 3'b010;
+  // The request fields are copied in every idle cycle. They are held from
+  // before the request rises, so the copy is settled by the cycle in which
+  // request_sync starts an access, and the decode and the far slices' stages
+  // start from registers of this clock instead of the APB domain's.
+  fdp_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (state == IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    held_address <= request_address;
+    held_write   <= request_write;
+    held_wdata   <= request_wdata;
+  end
+
+  assign is_ctrl       = held_address[15:2] == 14'h0002;
+  assign is_stale      = held_address[15:2] == 14'h0003;
+  assign is_malformed  = held_address[15:2] == 14'h0004;
+  assign is_pool       = held_address[15:4] == 12'h002;
+  assign is_permission = held_address[15:13] == 3'b010;
 
   // Source ID bits [1:0] pick the slice, bits [9:2] the local index
   always_comb begin
     if (is_pool) begin
-      slice  = request_address[3:2];
+      slice  = held_address[3:2];
       select = CFG_POOL;
       index  = '0;
     end else if (is_permission) begin
-      slice  = request_address[4:3];
+      slice  = held_address[4:3];
       select = CFG_PERM;
-      index  = {request_address[12:5], request_address[2]};
+      index  = {held_address[12:5], held_address[2]};
     end else begin
-      slice  = request_address[3:2];
+      slice  = held_address[3:2];
       select = CFG_CREDIT;
-      index  = {1'b0, request_address[11:4]};
+      index  = {1'b0, held_address[11:4]};
     end
   end
 
@@ -93,15 +123,6 @@ module fdp_cfg_master
   // answer is ready was dropped by an APB reset; its answer is discarded, so
   // that a new request raised meanwhile is not acknowledged with it.
 
-  typedef enum logic [1:0] {
-    IDLE,
-    SLICE,
-    ANSWER,
-    HOLD
-  } state_t;
-
-  state_t      state;
-  logic [1:0]  target;
   logic        withdrawn;
   logic        start;
   logic        shift_bad;
@@ -114,22 +135,24 @@ module fdp_cfg_master
   logic [15:0] malformed_count;
 
   assign start     = (state == IDLE) && request_sync && !acknowledge;
-  assign shift_bad = request_wdata[13:8] > 6'd35;
+  assign shift_bad = held_wdata[13:8] > 6'd35;
 
-  // Core registers answer at once, a slice in its cfg_done cycle
+  // Core registers answer at once, a slice in its cfg_done cycle. Only one
+  // slice is accessed at a time and each stage drives zeros outside its
+  // cfg_done cycle, so the four answers are ORed.
   assign local_answer = start && (!core_ready || is_ctrl || is_stale || is_malformed);
-  assign answer_load  = local_answer || ((state == SLICE) && cfg_done[target]);
+  assign answer_load  = local_answer || ((state == SLICE) && (|cfg_done));
 
   always_comb begin
     answer_flag  = 1'b0;
     answer_value = '0;
     if (state == SLICE) begin
-      answer_flag  = cfg_err[target];
-      answer_value = cfg_rdata[target];
+      answer_flag  = |cfg_err;
+      answer_value = cfg_rdata[0] | cfg_rdata[1] | cfg_rdata[2] | cfg_rdata[3];
     end else if (!core_ready) begin
       answer_flag = 1'b1;
     end else if (is_ctrl) begin
-      answer_flag  = request_write && shift_bad;
+      answer_flag  = held_write && shift_bad;
       answer_value = {18'b0, region_shift, 6'b0, src_window};
     end else if (is_stale) begin
       answer_value = {16'b0, stale_count};
@@ -141,7 +164,6 @@ module fdp_cfg_master
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= IDLE;
-      target       <= '0;
       withdrawn    <= 1'b0;
       acknowledge  <= 1'b0;
       src_window   <= '0;
@@ -153,17 +175,16 @@ module fdp_cfg_master
         IDLE: begin
           if (local_answer) begin
             state <= ANSWER;
-            if (core_ready && is_ctrl && request_write && !shift_bad) begin
-              src_window   <= request_wdata[1:0];
-              region_shift <= request_wdata[13:8];
+            if (core_ready && is_ctrl && held_write && !shift_bad) begin
+              src_window   <= held_wdata[1:0];
+              region_shift <= held_wdata[13:8];
             end
           end else if (start) begin
-            state  <= SLICE;
-            target <= slice;
+            state <= SLICE;
           end
         end
         SLICE: begin
-          if (cfg_done[target]) begin
+          if (|cfg_done) begin
             state <= ANSWER;
           end
         end
@@ -201,17 +222,15 @@ module fdp_cfg_master
     answer_rdata <= answer_value;
   end
 
-  // The request fields are held while the request is high, so the stages
-  // take them straight from the APB domain's registers.
   always_comb begin
     cfg_valid        = '0;
     cfg_valid[slice] = start && !local_answer;
   end
 
-  assign cfg_write = request_write;
+  assign cfg_write = held_write;
   assign cfg_sel   = select;
   assign cfg_index = index;
-  assign cfg_wdata = request_wdata;
+  assign cfg_wdata = held_wdata;
 
   // ---------------------------------------------------------------------------
   // Counters

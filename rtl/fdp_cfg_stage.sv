@@ -30,7 +30,6 @@ module fdp_cfg_stage (
 );
 
   logic request_clk;
-  logic answer_clk;
 
   // Handshake
   always_ff @(posedge clk) begin
@@ -60,17 +59,16 @@ module fdp_cfg_stage (
     slice_wdata <= master_wdata;
   end
 
-  // Answer
-  fdp_clock_gate u_answer_gate (
-    .clk         (clk),
-    .enable      (slice_done),
-    .test_enable (scan_en),
-    .gated_clk   (answer_clk)
-  );
-
-  always_ff @(posedge answer_clk) begin
-    master_err   <= slice_err;
-    master_rdata <= slice_rdata;
+  // Answer, zero outside the cfg_done cycle so that the master can OR the
+  // four stages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      master_err   <= 1'b0;
+      master_rdata <= '0;
+    end else begin
+      master_err   <= slice_done && slice_err;
+      master_rdata <= slice_done ? slice_rdata : '0;
+    end
   end
 
 endmodule

@@ -520,10 +520,12 @@ module fdp_tx_pack
   // Output and skid registers
   // ---------------------------------------------------------------------------
   // Slots after the last completion of a flit hold stale data in the macros,
-  // so every slot whose kind is empty is cleared on the way out.
+  // so every slot whose kind is empty is cleared on the way out. The output
+  // registers keep one flag a slot and clear the slot behind them, which
+  // keeps the kind decode and its fan-out off the path from the macros.
 
   logic [31:0]  beat_kinds;
-  logic [511:0] beat_masked;
+  logic [3:0]   beat_keep;
   logic         beat_sof;
   logic         header_clk;
   logic         skid_clk;
@@ -534,12 +536,8 @@ module fdp_tx_pack
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [3:0] slot;
-      slot = {candidate_index, 2'(j)};
-      if ((slot == 4'd0) || (beat_kinds[2*slot +: 2] != KIND_EMPTY)) begin
-        beat_masked[128*j +: 128] = candidate_data[128*j +: 128];
-      end else begin
-        beat_masked[128*j +: 128] = '0;
-      end
+      slot         = {candidate_index, 2'(j)};
+      beat_keep[j] = (slot == 4'd0) || (beat_kinds[2*slot +: 2] != KIND_EMPTY);
     end
   end
 
@@ -577,9 +575,11 @@ module fdp_tx_pack
   logic         send;
   logic         head_valid;
   logic         head_sof;
+  logic [3:0]   head_keep;
   logic [511:0] head_data;
   logic         head_load;
   logic         spare_sof;
+  logic [3:0]   spare_keep;
   logic [511:0] spare_data;
   logic         spare_load;
   logic         head_clk;
@@ -605,12 +605,14 @@ module fdp_tx_pack
 
   always_ff @(posedge head_clk) begin
     head_sof  <= spare_valid ? spare_sof : beat_sof;
-    head_data <= spare_valid ? spare_data : beat_masked;
+    head_keep <= spare_valid ? spare_keep : beat_keep;
+    head_data <= spare_valid ? spare_data : candidate_data;
   end
 
   always_ff @(posedge spare_clk) begin
     spare_sof  <= beat_sof;
-    spare_data <= beat_masked;
+    spare_keep <= beat_keep;
+    spare_data <= candidate_data;
   end
 
   always_ff @(posedge clk) begin
@@ -625,6 +627,9 @@ module fdp_tx_pack
 
   assign tx_valid = head_valid && core_ready;
   assign tx_sof   = head_sof;
-  assign tx_data  = head_data;
+
+  for (genvar j = 0; j < 4; j++) begin : g_tx_slot
+    assign tx_data[128*j +: 128] = head_data[128*j +: 128] & {128{head_keep[j]}};
+  end
 
 endmodule
