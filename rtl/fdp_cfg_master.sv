@@ -117,11 +117,15 @@ module fdp_cfg_master
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
-  // The answer settles one cycle before the acknowledge rises and stays until
-  // the request falls. An access that arrives while the core is not ready
-  // ends with an error and changes nothing. A request that falls before its
-  // answer is ready was dropped by an APB reset; its answer is discarded, so
-  // that a new request raised meanwhile is not acknowledged with it.
+  // A core register's answer settles one cycle before the acknowledge rises
+  // and a slice's in the same cycle, which makes up for the cycle of the
+  // slice stages. The acknowledge is synchronised into pclk before the answer
+  // is read there, so the answer is settled by then either way. The answer
+  // stays until the request falls. An access that arrives while the core is
+  // not ready ends with an error and changes nothing. A request that falls
+  // before its answer is ready was dropped by an APB reset; its answer is
+  // discarded, so that a new request raised meanwhile is not acknowledged
+  // with it.
 
   logic        withdrawn;
   logic        start;
@@ -166,10 +170,12 @@ module fdp_cfg_master
       state        <= IDLE;
       withdrawn    <= 1'b0;
       acknowledge  <= 1'b0;
+      cfg_valid    <= '0;
       src_window   <= '0;
       region_shift <= '0;
     end else begin
       withdrawn <= (state != IDLE) && (withdrawn || !request_sync);
+      cfg_valid <= '0;
 
       case (state)
         IDLE: begin
@@ -180,12 +186,16 @@ module fdp_cfg_master
               region_shift <= held_wdata[13:8];
             end
           end else if (start) begin
-            state <= SLICE;
+            state            <= SLICE;
+            cfg_valid[slice] <= 1'b1;
           end
         end
         SLICE: begin
-          if (|cfg_done) begin
-            state <= ANSWER;
+          if ((|cfg_done) && (withdrawn || !request_sync)) begin
+            state <= IDLE;
+          end else if (|cfg_done) begin
+            acknowledge <= 1'b1;
+            state       <= HOLD;
           end
         end
         ANSWER: begin
@@ -220,11 +230,6 @@ module fdp_cfg_master
   always_ff @(posedge answer_clk) begin
     answer_error <= answer_flag;
     answer_rdata <= answer_value;
-  end
-
-  always_comb begin
-    cfg_valid        = '0;
-    cfg_valid[slice] = start && !local_answer;
   end
 
   assign cfg_write = held_write;
