@@ -76,7 +76,7 @@ $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/floorplan,flow/libraries.tc
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/macros,flow/$(1)/plan.tcl flow/$(1)/macros.tcl flow/macro_placement.tcl,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/pdn,flow/$(1)/pdn.tcl,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/scan,flow/scan.tcl,))
-$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global,flow/global_place.tcl flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(PLACE_DENSITY_$(1)) $(PLACE_MODE_$(1)) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global,flow/global_place.tcl $(wildcard flow/$(1)/stages.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(PLACE_DENSITY_$(1)) $(PLACE_MODE_$(1)) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/place,flow/place.tcl flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/report,flow/report.tcl flow/libraries.tcl constraints/$(1)_func.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1))))
 

@@ -9,6 +9,11 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
+# Cells that a level places by hand
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/stages.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/stages.tcl
+}
+
 # Port buffers
 # A flop that drives a pin over a long wire misses the slew limit, and repair
 # leaves such nets alone, so every port gets a buffer next to its pin.

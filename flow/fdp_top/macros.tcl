@@ -25,40 +25,6 @@ foreach site $slice_sites {
     [expr {$x + $slice_width + $slice_halo}] [expr {$slice_y + $slice_height + $slice_halo}]]
 }
 
-# Configuration stages beside their slices
-# A stage feeds its slice within the slice's input budget, so its cells are
-# kept in a region of the north corridor over the slice's cfg_ pins. Other
-# cells may use the region too.
-set block [ord::get_db_block]
-foreach entry $slices {
-  lassign $entry name inst
-  set x_min 1e9
-  set x_max -1e9
-  foreach iterm [$inst getITerms] {
-    if {[string match cfg_* [[$iterm getMTerm] getName]]} {
-      set box [$iterm getBBox]
-      set x_min [expr {min($x_min, double([$box xMin]) / $units)}]
-      set x_max [expr {max($x_max, double([$box xMax]) / $units)}]
-    }
-  }
-  regsub {u_slice$} [string map {\\ {}} $name] u_cfg_stage. stage_prefix
-  set region [odb::dbRegion_create $block "${stage_prefix}region"]
-  odb::dbBox_create $region \
-    [expr {round(max($x_min - 8.0, $core_left) * $units)}] \
-    [expr {round(($slice_y + $slice_height + $slice_halo) * $units)}] \
-    [expr {round(min($x_max + 8.0, $core_right) * $units)}] \
-    [expr {round(($slice_y + $slice_height + $slice_halo + 16.0) * $units)}]
-  set group [odb::dbGroup_create $region "${stage_prefix}group"]
-  set members 0
-  foreach cell [$block getInsts] {
-    if {[string first $stage_prefix [string map {\\ {}} [$cell getName]]] == 0} {
-      $group addInst $cell
-      incr members
-    }
-  }
-  utl::report "[string map {\\ {}} $name]: $members stage cells over x [format %.1f $x_min] to [format %.1f $x_max] um"
-}
-
 # Plain channels between S0 and S1 and between S2 and S3
 # They carry no cells, only the wires that cross the slice row. The rows are
 # cut half a channel wide beside each slice, so that no row, tap or end cap
