@@ -34,13 +34,22 @@ module fdp_cfg_stage (
   // Handshake
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slice_valid        <= 1'b0;
-      slice_region_shift <= '0;
-      master_done        <= 1'b0;
+      slice_valid <= 1'b0;
+      master_done <= 1'b0;
     end else begin
-      slice_valid        <= master_valid;
+      slice_valid <= master_valid;
+      master_done <= slice_done;
+    end
+  end
+
+  // The four stages' copies of REGION_SHIFT are equal, and synthesis would
+  // merge them into one far from three of the slices.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_region_shift <= '0;
+    end else begin
       slice_region_shift <= master_region_shift;
-      master_done        <= slice_done;
     end
   end
 

@@ -51,7 +51,13 @@ module fdp_core_ctrl
   always_ff @(posedge clk) begin
     core_rst_last <= core_rst;
     unit_rst_n    <= ~core_rst;
-    slice_rst_n   <= {FDP_SLICES{~core_rst}};
+  end
+
+  // Each slice's copy is placed beside that slice and its configuration
+  // stage, so synthesis must not merge the four copies into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    slice_rst_n <= {FDP_SLICES{~core_rst}};
   end
 
   // Epoch, kept through a core reset alone

@@ -163,7 +163,7 @@ module fdp_top
   for (genvar s = 0; s < FDP_SLICES; s++) begin : g_slice
     fdp_cfg_stage u_cfg_stage (
       .clk                 (clk),
-      .rst_n               (unit_rst_n),
+      .rst_n               (slice_rst_n[s]),
       .scan_en             (scan_en),
       .master_valid        (cfg_valid[s]),
       .master_write        (cfg_write),

@@ -1,38 +1,25 @@
 # ----------------------------------------------------------------------------
-# stages.tcl : configuration stages placed beside their slices
+# stages.tcl : configuration master and stages placed by hand
 # ----------------------------------------------------------------------------
-# A stage feeds its slice within the slice's input budget, and the placer
-# leaves it between the master and the slice. Its cells are therefore put in
-# rows of the north corridor over the slice's cfg_ pins and fixed there,
-# before global placement. The placer's own regions diverged here (GPL-0304).
+# Each slice's configuration stage feeds the slice within its input budget,
+# and the master must reach the stages of both end slices in one cycle. The
+# placer leaves both wherever the wire length is flat, which is near the APB
+# pins, so their cells are put on free sites of the north-corridor rows and
+# fixed, before global placement: each stage over its slice's cfg_ pins and
+# the master at the middle of the die. The placer's own regions diverged here
+# (GPL-0304).
+
+source $::env(FLOW_DIR)/fdp_top/plan.tcl
 
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set site_width [[lindex [$block getRows] 0] getSpacing]
 
-foreach slice [$block getInsts] {
-  if {[[$slice getMaster] getName] ne "fdp_slice"} {
-    continue
-  }
-  set slice_name [string map {\\ {}} [$slice getName]]
-  regsub {u_slice$} $slice_name u_cfg_stage. prefix
+# Cells whose names start with prefix, fixed on free sites inside a box given
+# in database units
+proc place_fixed {prefix left bottom right top} {
+  global block site_width
 
-  # Region over the slice's cfg_ pins
-  set x_min 1e12
-  set x_max -1e12
-  foreach iterm [$slice getITerms] {
-    if {[string match cfg_* [[$iterm getMTerm] getName]]} {
-      set x_min [expr {min($x_min, [[$iterm getBBox] xMin])}]
-      set x_max [expr {max($x_max, [[$iterm getBBox] xMax])}]
-    }
-  }
-  set core   [$block getCoreArea]
-  set left   [expr {max($x_min - 8 * $units, [$core xMin])}]
-  set right  [expr {min($x_max + 8 * $units, [$core xMax])}]
-  set bottom [[$slice getBBox] yMax]
-  set top    [expr {$bottom + 20 * $units}]
-
-  # Cells of the stage, widest first
+  # Cells, widest first
   set cells {}
   foreach inst [$block getInsts] {
     if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
@@ -41,7 +28,7 @@ foreach slice [$block getInsts] {
   }
   set cells [lsort -integer -decreasing -index 0 $cells]
 
-  # Fixed cells already in the region, such as taps
+  # Cells already placed in the box, such as taps
   set taken {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -58,16 +45,16 @@ foreach slice [$block getInsts] {
       lappend rows [list [$box yMin] $row]
     }
   }
-  set rows [lsort -integer -index 0 $rows]
   set placed 0
-  foreach entry $rows {
+  foreach entry [lsort -integer -index 0 $rows] {
     lassign $entry y row
     set origin [lindex [$row getOrigin] 0]
-    set x [expr {$origin + int(ceil(double(max($left, $origin) - $origin) / $site_width)) * $site_width}]
+    set end    [expr {min($right, [[$row getBBox] xMax])}]
     set height [[$row getBBox] dy]
+    set x [expr {$origin + int(ceil(double(max($left, $origin) - $origin) / $site_width)) * $site_width}]
     while {$placed < [llength $cells]} {
       lassign [lindex $cells $placed] width inst
-      if {$x + $width > min($right, [[$row getBBox] xMax])} {
+      if {$x + $width > $end} {
         break
       }
       set clash 0
@@ -90,7 +77,34 @@ foreach slice [$block getInsts] {
     }
   }
   if {$placed < [llength $cells]} {
-    utl::error FDP 1 "$slice_name: only $placed of [llength $cells] stage cells fit beside the slice"
+    utl::error FDP 1 "$prefix: only $placed of [llength $cells] cells fit in the box"
   }
-  utl::report "$slice_name: $placed stage cells fixed over its cfg_ pins"
+  utl::report "$prefix: $placed cells fixed"
 }
+
+set core       [$block getCoreArea]
+set row_bottom [expr {round(($slice_y + $slice_height + $slice_halo) * $units)}]
+
+# Stages over their slices' cfg_ pins
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "fdp_slice"} {
+    continue
+  }
+  set x_min 1e12
+  set x_max -1e12
+  foreach iterm [$slice getITerms] {
+    if {[string match cfg_* [[$iterm getMTerm] getName]]} {
+      set x_min [expr {min($x_min, [[$iterm getBBox] xMin])}]
+      set x_max [expr {max($x_max, [[$iterm getBBox] xMax])}]
+    }
+  }
+  regsub {u_slice$} [string map {\\ {}} [$slice getName]] u_cfg_stage. prefix
+  place_fixed $prefix \
+    [expr {max($x_min - 8 * $units, [$core xMin])}] $row_bottom \
+    [expr {min($x_max + 8 * $units, [$core xMax])}] [expr {$row_bottom + 20 * $units}]
+}
+
+# Master at the middle, equally far from both end slices
+place_fixed u_apb/u_master. \
+  [expr {round(($centre_x - 15.0) * $units)}] $row_bottom \
+  [expr {round(($centre_x + 15.0) * $units)}] [expr {$row_bottom + 20 * $units}]
