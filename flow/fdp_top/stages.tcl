@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# stages.tcl : configuration master and stages placed by hand
+# stages.tcl : cells that the top places by hand
 # ----------------------------------------------------------------------------
 # Each slice's configuration stage feeds the slice within its input budget,
 # and the master must reach the stages of both end slices in one cycle. The
@@ -106,5 +106,13 @@ foreach slice [$block getInsts] {
 
 # Master at the middle, equally far from both end slices
 place_fixed u_apb/u_master. \
+  [expr {round(($centre_x - 15.0) * $units)}] $row_bottom \
+  [expr {round(($centre_x + 15.0) * $units)}] [expr {$row_bottom + 20 * $units}]
+
+# Core reset synchroniser beside the master
+# Its last stage is the core reset register, which closes rx_ready, tx_valid,
+# mreq_valid and mrsp_ready within their output budgets, and those ports sit
+# at the middle of the north and south edges.
+place_fixed u_core_ctrl.u_core_reset_sync. \
   [expr {round(($centre_x - 15.0) * $units)}] $row_bottom \
   [expr {round(($centre_x + 15.0) * $units)}] [expr {$row_bottom + 20 * $units}]
