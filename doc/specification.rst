@@ -273,7 +273,10 @@ slice through the corridor in one cycle.
 
 Each output that accepts or offers a transfer (``rx_ready``, ``mreq_valid``,
 ``mrsp_ready``, ``tx_valid``) is the inverse of the core reset register,
-ANDed with the output's own register where it has one. These outputs change
+ANDed with the output's own register where it has one. The ports take a copy
+of the core reset register that the synchroniser loads from the same second
+stage, so that they are closed on the same edge without waiting for the
+reset's fan-out to the units. These outputs change
 only just after ``clk`` edges and never inside a neighbour's setup window. After ``rst_n`` is
 released the slices clear their tables and the top drops all memory
 responses for 1,024 cycles (the drain interval) before the ports reopen. The

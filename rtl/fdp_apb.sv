@@ -63,10 +63,11 @@ module fdp_apb
   logic [31:0] answer_rdata;
 
   fdp_reset_sync u_preset_sync (
-    .clk         (pclk),
-    .test_mode   (test_mode),
-    .reset_in_n  (presetn),
-    .reset_out_n (preset_n)
+    .clk          (pclk),
+    .test_mode    (test_mode),
+    .reset_in_n   (presetn),
+    .reset_out_n  (preset_n),
+    .reset_gate_n ()
   );
 
   fdp_apb_slave u_slave (

@@ -12,6 +12,7 @@ module fdp_core_ctrl
   input  logic [FDP_SLICES-1:0]  slice_cfg_ready,
 
   output logic                   core_rst,
+  output logic                   port_close,
   output logic                   unit_rst_n,
   output logic [FDP_SLICES-1:0]  slice_rst_n,
   output logic [1:0]             epoch,
@@ -22,30 +23,37 @@ module fdp_core_ctrl
   localparam int DrainBits = $clog2(FDP_DRAIN_CYCLES);
 
   logic                  core_sync_n;
+  logic                  core_gate_n;
   logic                  apb_sync_n;
   logic                  core_rst_last;
   logic [DrainBits-1:0]  drain_count;
   logic [FDP_SLICES-1:0] cfg_ready_q;
 
   // Synchronisers
-  fdp_reset_sync u_core_reset_sync (
-    .clk         (clk),
-    .test_mode   (test_mode),
-    .reset_in_n  (rst_n),
-    .reset_out_n (core_sync_n)
+  fdp_reset_sync #(
+    .GATE_COPY (1'b1)
+  ) u_core_reset_sync (
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_in_n   (rst_n),
+    .reset_out_n  (core_sync_n),
+    .reset_gate_n (core_gate_n)
   );
 
   fdp_reset_sync u_apb_reset_sync (
-    .clk         (clk),
-    .test_mode   (test_mode),
-    .reset_in_n  (presetn),
-    .reset_out_n (apb_sync_n)
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .reset_in_n   (presetn),
+    .reset_out_n  (apb_sync_n),
+    .reset_gate_n ()
   );
 
   // The last synchroniser stage is the core reset register itself, so that
   // the gated transfer outputs close right after the third edge that samples
-  // rst_n low.
-  assign core_rst = ~core_sync_n;
+  // rst_n low. The ports take the stage's copy, which follows it edge for
+  // edge.
+  assign core_rst   = ~core_sync_n;
+  assign port_close = ~core_gate_n;
 
   // Registered copies for the units and the slices
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module fdp_mem_arb
 ) (
   input  logic                   clk,
   input  logic                   core_rst,
+  input  logic                   port_close,
   input  logic                   scan_en,
   input  logic                   core_ready,
   input  logic [1:0]             epoch,
@@ -208,7 +209,7 @@ module fdp_mem_arb
   // --------------------------------------------------------------------------
   // Memory request register
   // --------------------------------------------------------------------------
-  assign mreq_valid = out_valid && !core_rst;
+  assign mreq_valid = out_valid && !port_close;
   assign send       = mreq_valid && mreq_ready;
   assign out_free   = !out_valid || send;
   assign queue_pop  = out_free && (fill != '0);

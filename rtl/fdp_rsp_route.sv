@@ -8,6 +8,7 @@ module fdp_rsp_route
 (
   input  logic                   clk,
   input  logic                   core_rst,
+  input  logic                   port_close,
   input  logic                   scan_en,
   input  logic [1:0]             epoch,
   input  logic                   draining,
@@ -33,7 +34,7 @@ module fdp_rsp_route
   logic stale;
   logic deliver;
 
-  assign mrsp_ready = !core_rst;
+  assign mrsp_ready = !port_close;
   assign accept     = mrsp_valid && mrsp_ready;
   assign stale      = accept && (draining || (mrsp_tag[9:8] != epoch));
   assign deliver    = accept && !stale;

@@ -9,6 +9,7 @@ module fdp_rx_unpack
 ) (
   input  logic                   clk,
   input  logic                   core_rst,
+  input  logic                   port_close,
   input  logic                   scan_en,
   input  logic                   core_ready,
   input  logic [1:0]             src_window,
@@ -37,7 +38,7 @@ module fdp_rx_unpack
   logic ready_q;
 
   assign accept   = rx_valid && rx_ready;
-  assign rx_ready = ready_q && !core_rst;
+  assign rx_ready = ready_q && !port_close;
 
   // --------------------------------------------------------------------------
   // Framing and slot kinds, decoded ahead of the input register

@@ -61,6 +61,7 @@ module fdp_top
   // Resets, epoch and core state
   // --------------------------------------------------------------------------
   logic                  core_rst;
+  logic                  port_close;
   logic                  unit_rst_n;
   logic [FDP_SLICES-1:0] slice_rst_n;
   logic [1:0]            epoch;
@@ -75,6 +76,7 @@ module fdp_top
     .test_mode       (test_mode),
     .slice_cfg_ready (slice_cfg_ready),
     .core_rst        (core_rst),
+    .port_close      (port_close),
     .unit_rst_n      (unit_rst_n),
     .slice_rst_n     (slice_rst_n),
     .epoch           (epoch),
@@ -244,6 +246,7 @@ module fdp_top
   fdp_rx_unpack u_rx_unpack (
     .clk                 (clk),
     .core_rst            (core_rst),
+    .port_close          (port_close),
     .scan_en             (scan_en),
     .core_ready          (core_ready),
     .src_window          (src_window),
@@ -278,6 +281,7 @@ module fdp_top
   fdp_mem_arb u_mem_arb (
     .clk        (clk),
     .core_rst   (core_rst),
+    .port_close (port_close),
     .scan_en    (scan_en),
     .core_ready (core_ready),
     .epoch      (epoch),
@@ -302,6 +306,7 @@ module fdp_top
   fdp_rsp_route u_rsp_route (
     .clk             (clk),
     .core_rst        (core_rst),
+    .port_close      (port_close),
     .scan_en         (scan_en),
     .epoch           (epoch),
     .draining        (draining),
@@ -411,7 +416,7 @@ module fdp_top
     .tx_data    (tx_data)
   );
 
-  assign tx_valid = pack_tx_valid && !core_rst;
+  assign tx_valid = pack_tx_valid && !port_close;
 
   // --------------------------------------------------------------------------
   // APB registers and slice configuration
