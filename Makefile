@@ -50,7 +50,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# RTL of a level, as its design file lists it
+# RTL of a level, as its design file lists it. The synthesis stamp holds the
+# list and the files, not the design file, whose bench entries don't matter
+# here.
 rtl_of = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 
 # ============================================================================
@@ -68,7 +70,7 @@ $(1)_RUN   = env FLOW_DIR=$(CURDIR)/flow BUILD=$(CURDIR)/build/$(1)/$(REV) LEVEL
                DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen
 $(1)_ORFS  = $(CURDIR)/build/$(1)/$(REV)/orfs
 
-$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/synth,designs/$(1).json flow/$(1)/config.mk $(call rtl_of,$(1)),$(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/synth,flow/$(1)/config.mk $(call rtl_of,$(1)),$(call rtl_of,$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/cells,flow/cells.tcl flow/libraries.tcl,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/floorplan,flow/libraries.tcl flow/$(1)/plan.tcl flow/$(1)/floorplan.tcl,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/macros,flow/$(1)/plan.tcl flow/$(1)/macros.tcl flow/macro_placement.tcl,))

@@ -67,8 +67,9 @@ set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
 set markers $::env(BUILD)/reports/congestion.rpt
 tee -file $report -append [list global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $markers -verbose]
 
-# Picture of the placed level
-save_image -resolution 0.1 \
+# Picture of the placed level, about 4,000 pixels wide
+set die [$block getDieArea]
+save_image -resolution [expr {double([$die dx]) / $units / 4000}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -28,9 +28,10 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 1000
 
 # Mapping
-# Synthesis sets the clock at this size, so the mapping follows the kit's
-# closing notes: no adder map, ABC's delay script alone, and LVT ahead of RVT
-# and SLVT (the first threshold also gives the flops and clock buffers).
+# Synthesis sets the clock at this size: no adder map, no ABC pass inside
+# Yosys's own synth script, ABC's speed script once after it, and LVT ahead of
+# RVT and SLVT, which keeps SLVT near a sixth of the cells (the first
+# threshold also gives the flops and clock buffers).
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
