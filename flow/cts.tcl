@@ -1,0 +1,136 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock tree, then setup and hold repair
+# ----------------------------------------------------------------------------
+
+read_db $::env(BUILD)/chains.odb
+source $::env(FLOW_DIR)/corners.tcl
+read_sdc $::env(SDC_FLOW)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+set block  [ord::get_db_block]
+set report $::env(BUILD)/reports/cts.txt
+file delete $report
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, which
+# clocks them well ahead of the flops beside them. Their pins on the clock
+# port's net are taken off and hung on the register tree once it stands.
+set clock_port_net [[$block findBTerm clk] getNet]
+set sram_clocks {}
+foreach iterm [$clock_port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_clocks $iterm
+  }
+}
+foreach pin $sram_clocks {
+  $pin disconnect
+}
+
+# Tree
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on
+# M5 at about 19. With two corners loaded the tree builder finds no layout
+# for its dummy loads (CTS-0118), so it balances without them.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+
+# SRAMs on the register tree
+# Each one joins the leaf net of ungated flops whose driver is nearest its
+# pin.
+set leaf_nets {}
+set pending [list $clock_port_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$inst findITerm A] getNet] eq $net} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match SDF* $master] && [lsearch -exact $leaf_nets $net] < 0} {
+        lappend leaf_nets $net
+      }
+    }
+  }
+}
+foreach pin $sram_clocks {
+  set box [$pin getBBox]
+  set best ""
+  foreach leaf $leaf_nets {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getBBox]
+        set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $leaf
+        }
+      }
+    }
+  }
+  $pin connect $nearest
+  utl::report "[[$pin getInst] getName]/[[$pin getMTerm] getName] clocked from [$nearest getName]"
+}
+
+# Legal placement of the tree buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Constraints again
+# Port budgets now count from the registers' mean clock arrival, which the
+# constraints measure once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
+
+tee -file $report -append {report_clock_skew -setup -digits 1}
+tee -file $report -append {report_clock_skew -hold -digits 1}
+tee -file $report -append {report_clock_latency -digits 1}
+tee -file $report -append {report_worst_slack -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+
+# Clock gates
+# The platform's list bars every ICG from synthesis. Repair may size the
+# gates that synthesis placed, whose enables meet their clock about 200 ps
+# ahead of the registers behind them.
+unset_dont_use [get_lib_cells */ICGx*]
+
+# Setup
+repair_timing -setup -repair_tns 100 -verbose
+
+# Hold
+# The margin covers the a1 hold uncertainty, 5 ps above a0's, and the few ps
+# that the slice loses when it is timed flat in the top. The platform's list
+# bars the HB delay cells with every other *xp* cell. Hold repair takes them,
+# because with buffers alone it ran out at 12,315 (RSZ-0060): a BUFx2 gives a
+# few ps at FF, and each SRAM input needs about 50 ps.
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Reports
+estimate_parasitics -placement
+tee -file $report -append {report_clock_skew -setup -digits 1}
+tee -file $report -append {report_clock_skew -hold -digits 1}
+tee -file $report -append {report_clock_latency -digits 1}
+tee -file $report -append {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -min -digits 1}
+tee -file $report -append {report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1}
+tee -file $report -append {report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}
+
+write_db $::env(BUILD)/cts.odb
