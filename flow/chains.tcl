@@ -25,8 +25,11 @@ foreach inst [$block getInsts] {
 # Order
 # The scan pins sit at the west end of the north edge, so the chains take
 # four bands of equal count from north to south. Each chain runs east through
-# the upper half of its band and back west through the lower half, column by
-# column, so that both of its ends lie at the west edge.
+# the upper half of its band and back west through the lower half, so that
+# both of its ends lie at the west edge. Within a half band the flops go
+# clock gate by clock gate, each group column by column. Ordered by place
+# alone, neighbours behind different gates sat up to 60 ps apart on the
+# tree, and 6,618 scan inputs took a hold cell.
 set chain_count 4
 set column_width [expr {round(2.16 * $units)}]
 set flops [lsort -integer -decreasing -index 2 $flops]
@@ -38,6 +41,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order {}
   foreach part [list [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]] direction {east west} {
     set keyed {}
+    set columns [dict create]
     foreach flop $part {
       lassign $flop inst x y
       set column [expr {$x / $column_width}]
@@ -45,10 +49,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set column [expr {-$column}]
       }
       set rank [expr {($column % 2) ? -$y : $y}]
-      lappend keyed [list $column $rank $inst]
+      set group [[[$inst findITerm CLK] getNet] getName]
+      dict lappend columns $group $column
+      lappend keyed [list $column $rank $inst $group]
     }
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order [lindex $entry 2]
+    set places {}
+    dict for {group list} $columns {
+      lappend places [list $group [expr {double([tcl::mathop::+ {*}$list]) / [llength $list]}]]
+    }
+    set rank_of [dict create]
+    foreach entry [lsort -real -index 1 $places] {
+      dict set rank_of [lindex $entry 0] [dict size $rank_of]
+    }
+    set keyed [lmap entry $keyed {linsert $entry 0 [dict get $rank_of [lindex $entry 3]]}]
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+      lappend order [lindex $entry 3]
     }
   }
   lappend chains $order
