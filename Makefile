@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : Whiting-FDP build from RTL through placement
+# Makefile : Whiting-FDP build from RTL to GDS and views
 # ----------------------------------------------------------------------------
 
 REV       ?= a0
@@ -24,9 +24,20 @@ PLACE_DENSITY_fdp_top   = 0.62
 PLACE_MODE_fdp_slice    = -timing_driven -routability_driven
 PLACE_MODE_fdp_top      = -timing_driven
 
+# Views and GDS of each level
+PLATFORM_DIR        = $(FLOW_HOME)/platforms/asap7
+MACROS_fdp_slice    = fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
+MACROS_fdp_top      = fakeram7_64x256
+LEFS_fdp_slice      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                      $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      $(foreach macro,$(MACROS_fdp_slice),$(PLATFORM_DIR)/lef/$(macro).lef)
+LEFS_fdp_top        = $(filter-out %fakeram_256x64.lef %fakeregfile_64x64.lef,$(LEFS_fdp_slice)) $(SLICE_VIEWS)/fdp_slice.lef
+GDS_fdp_slice       = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_fdp_top         = $(GDS_fdp_slice) $(SLICE_VIEWS)/final.gds
+
 SLICE_VIEWS = build/fdp_slice/$(REV)
 
-.PHONY: all place ci ci-flow check-floorplan model views clean $(foreach level,$(LEVELS),synth-$(level) cells-$(level) floorplan-$(level) macros-$(level) pdn-$(level) scan-$(level) global-$(level) place-$(level) report-$(level))
+.PHONY: all place route ci ci-flow check-floorplan model views clean $(foreach level,$(LEVELS),synth-$(level) cells-$(level) floorplan-$(level) macros-$(level) pdn-$(level) scan-$(level) global-$(level) place-$(level) report-$(level) chains-$(level) cts-$(level) global_route-$(level) route-$(level) final-$(level) gds-$(level))
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
@@ -79,6 +90,12 @@ $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/scan,flow/scan.tcl,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global,flow/global_place.tcl flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(PLACE_DENSITY_$(1)) $(PLACE_MODE_$(1)) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/place,flow/place.tcl flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/report,flow/report.tcl flow/libraries.tcl constraints/$(1)_func.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1))))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/chains,flow/chains.tcl flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/cts,flow/cts.tcl flow/corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global_route,flow/global_route.tcl flow/corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/route,flow/route.tcl,$(TOP_LAYER_$(1))))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/final,flow/final.tcl flow/corners.tcl constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/gds,$(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(LEFS_$(1)) $(GDS_$(1))))
 
 # Synthesis in OpenROAD-flow-scripts, started afresh whenever its inputs change
 build/$(1)/$(REV)/synth.v: build/$(1)/$(REV)/stamps/synth
@@ -119,6 +136,36 @@ build/$(1)/$(REV)/place.odb: build/$(1)/$(REV)/global.odb build/$(1)/$(REV)/stam
 build/$(1)/$(REV)/reports/place.txt build/$(1)/$(REV)/place.png &: build/$(1)/$(REV)/place.odb build/$(1)/$(REV)/stamps/report
 	$$(call openroad_stage,$(1),flow/report.tcl,report)
 
+# Scan chains, clock tree and routing
+build/$(1)/$(REV)/chains.odb: build/$(1)/$(REV)/place.odb build/$(1)/$(REV)/stamps/chains
+	$$(call openroad_stage,$(1),flow/chains.tcl,chains)
+
+build/$(1)/$(REV)/cts.odb: build/$(1)/$(REV)/chains.odb build/$(1)/$(REV)/stamps/cts
+	$$(call openroad_stage,$(1),flow/cts.tcl,cts)
+
+build/$(1)/$(REV)/global_route.odb: build/$(1)/$(REV)/cts.odb build/$(1)/$(REV)/stamps/global_route
+	$$(call openroad_stage,$(1),flow/global_route.tcl,global_route)
+
+build/$(1)/$(REV)/route.odb: build/$(1)/$(REV)/global_route.odb build/$(1)/$(REV)/stamps/route
+	$$(call openroad_stage,$(1),flow/route.tcl,route)
+
+build/$(1)/$(REV)/final.odb build/$(1)/$(REV)/final.def build/$(1)/$(REV)/final.v build/$(1)/$(REV)/final.spef &: build/$(1)/$(REV)/route.odb build/$(1)/$(REV)/stamps/final
+	$$(call openroad_stage,$(1),flow/final.tcl,final)
+
+# GDS from the final DEF, merged with the kit's cells by the flow's own
+# script. The kit has no layout for the SRAMs, which stay empty cells
+# (GDS_ALLOW_EMPTY), and the technology file finds its LEFs relative to the
+# DEF's folder.
+build/$(1)/$(REV)/final.gds: build/$(1)/$(REV)/final.def build/$(1)/$(REV)/stamps/gds $(GDS_$(1))
+	@echo "$(1): gds"
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$($(1)_BUILD)/klayout.lyt --lef-files $(LEFS_$(1)) --reference-dir $$($(1)_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$$($(1)_BUILD)/final.def -rd in_files="$(GDS_$(1))" -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=$$($(1)_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $$($(1)_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $$($(1)_BUILD)/logs/gds.log; rm -f $$@; exit 1; }
+
 synth-$(1):     build/$(1)/$(REV)/synth.v
 cells-$(1):     build/$(1)/$(REV)/cells.txt
 floorplan-$(1): build/$(1)/$(REV)/floorplan.odb
@@ -128,6 +175,12 @@ scan-$(1):      build/$(1)/$(REV)/scan.odb
 global-$(1):    build/$(1)/$(REV)/global.odb
 place-$(1):     build/$(1)/$(REV)/place.odb
 report-$(1):    build/$(1)/$(REV)/reports/place.txt
+chains-$(1):    build/$(1)/$(REV)/chains.odb
+cts-$(1):       build/$(1)/$(REV)/cts.odb
+global_route-$(1): build/$(1)/$(REV)/global_route.odb
+route-$(1):     build/$(1)/$(REV)/route.odb
+final-$(1):     build/$(1)/$(REV)/final.odb
+gds-$(1):       build/$(1)/$(REV)/final.gds
 endef
 
 # One OpenROAD stage: level, script, log name and further settings
@@ -145,21 +198,24 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # ============================================================================
 # Slice views for the top
 # ============================================================================
-# Abstract and timing views from the slice after global placement and design
-# repair, one corner a session, because with several corners loaded every
-# view gets the slow corner's clock-to-output. Setup repair inside the slice
-# changes little at its registered boundary, and the top can start earlier.
+# Abstract and timing views, one corner a session, because with several
+# corners loaded every view gets the slow corner's clock-to-output. They come
+# from the routed slice (final), or from the slice after global placement
+# (global) for CI and for the top's early stages, which must not wait for the
+# slice's routing. The file names stay the same either way.
 
-$(eval $(call content_stamp,$(SLICE_VIEWS)/stamps/views,flow/views.tcl flow/libraries.tcl constraints/fdp_slice_func.sdc constraints/fdp_slice_common.sdc,))
+SLICE_VIEWS_FROM ?= final
 
-$(SLICE_VIEWS)/fdp_slice.lef $(SLICE_VIEWS)/fdp_slice_slow.lib &: $(SLICE_VIEWS)/global.odb $(SLICE_VIEWS)/stamps/views
-	$(call openroad_stage,fdp_slice,flow/views.tcl,views_slow,CORNER=SS)
+$(eval $(call content_stamp,$(SLICE_VIEWS)/stamps/views,flow/views.tcl flow/libraries.tcl constraints/fdp_slice_func.sdc constraints/fdp_slice_common.sdc,$(SLICE_VIEWS_FROM)))
 
-$(SLICE_VIEWS)/fdp_slice_typ.lib: $(SLICE_VIEWS)/global.odb $(SLICE_VIEWS)/stamps/views
-	$(call openroad_stage,fdp_slice,flow/views.tcl,views_typ,CORNER=TT)
+$(SLICE_VIEWS)/fdp_slice.lef $(SLICE_VIEWS)/fdp_slice_slow.lib &: $(SLICE_VIEWS)/$(SLICE_VIEWS_FROM).odb $(SLICE_VIEWS)/stamps/views
+	$(call openroad_stage,fdp_slice,flow/views.tcl,views_slow,CORNER=SS VIEWS_FROM=$(SLICE_VIEWS_FROM))
 
-$(SLICE_VIEWS)/fdp_slice_fast.lib: $(SLICE_VIEWS)/global.odb $(SLICE_VIEWS)/stamps/views
-	$(call openroad_stage,fdp_slice,flow/views.tcl,views_fast,CORNER=FF)
+$(SLICE_VIEWS)/fdp_slice_typ.lib: $(SLICE_VIEWS)/$(SLICE_VIEWS_FROM).odb $(SLICE_VIEWS)/stamps/views
+	$(call openroad_stage,fdp_slice,flow/views.tcl,views_typ,CORNER=TT VIEWS_FROM=$(SLICE_VIEWS_FROM))
+
+$(SLICE_VIEWS)/fdp_slice_fast.lib: $(SLICE_VIEWS)/$(SLICE_VIEWS_FROM).odb $(SLICE_VIEWS)/stamps/views
+	$(call openroad_stage,fdp_slice,flow/views.tcl,views_fast,CORNER=FF VIEWS_FROM=$(SLICE_VIEWS_FROM))
 
 views: $(SLICE_VIEWS)/fdp_slice.lef $(SLICE_VIEWS)/fdp_slice_slow.lib $(SLICE_VIEWS)/fdp_slice_typ.lib $(SLICE_VIEWS)/fdp_slice_fast.lib
 
@@ -172,7 +228,11 @@ build/fdp_top/$(REV)/global.odb: $(SLICE_VIEWS)/fdp_slice_slow.lib
 # ============================================================================
 
 # Both levels through placement, with their cell counts, reports and pictures
+place: SLICE_VIEWS_FROM = global
 place: $(foreach level,$(LEVELS),build/$(level)/$(REV)/cells.txt build/$(level)/$(REV)/reports/place.txt) views
+
+# The slice routed, with its GDS, netlist, parasitics and views
+route: build/fdp_slice/$(REV)/final.gds views
 
 # The slice through global placement, held to its constraints, macros and
 # supplies
@@ -184,6 +244,7 @@ ci-flow: build/fdp_slice/$(REV)/global.odb
 # both levels, the slice through global placement, the early sign-off of the
 # placed slice and of the synthesised top, and the floorplan targets of the
 # placed slice
+ci: SLICE_VIEWS_FROM = global
 ci: ci-flow views build/fdp_top/$(REV)/synth.v
 	signoff run signoff/fdp_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fdp_slice
 	signoff run signoff/fdp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fdp_top

@@ -48,3 +48,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no synchroniser or reset bypass, since its reset comes from the top's synchronised core reset; the port keeps the slice's test pins equal to the top's wiring"
