@@ -229,3 +229,23 @@ fourstate:
 	  echo "FAIL: four-state simulation, exit status $$status, see $(FOURSTATE_OUT)/run.log"; exit 1; fi
 
 .PHONY: fourstate
+
+# Cell mix of a level: SLVT share and hold-buffer area
+# The database is the level's final one unless CHECK_STAGE names another
+# stage, or CHECK_DATABASE another file.
+CHECK_STAGE ?= final
+
+define cell_check_rules
+check-cells-$(1):
+	$$($(1)_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(REV)/$(CHECK_STAGE).odb) \
+	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/check_cells.tcl
+
+.PHONY: check-cells-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call cell_check_rules,$(level))))
+
+check-cells:
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory check-cells-$$level || status=1; done; exit $$status
+
+.PHONY: check-cells
