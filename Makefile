@@ -249,3 +249,50 @@ check-cells:
 	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory check-cells-$$level || status=1; done; exit $$status
 
 .PHONY: check-cells
+
+# Scan shift simulation in Verilator
+# SCAN_NETLIST lists the netlists of the level and of any block inside it,
+# or SCAN_DATABASE names a database to write the level's netlist from.
+# SCAN_LIST, when given, is the stitching's chain list, whose lengths and
+# inversions the chains must match. Cells come from the kit's Liberty by
+# read_liberty, with tests/asap7_gate_models.sv for what that leaves out.
+SCAN_TOP      ?= fdp_slice
+SCAN_CHAINS   ?= 4
+SCAN_OUT      ?= build/scan/$(SCAN_TOP)
+SCAN_DATABASE ?=
+SCAN_NETLIST  ?= $(if $(SCAN_DATABASE),$(SCAN_OUT)/netlist.v,build/$(SCAN_TOP)/$(REV)/final.v)
+SCAN_LIST     ?=
+SCAN_DEFINES   = -DFDP_SCAN_TOP=$(SCAN_TOP) -DFDP_SCAN_CHAINS=$(SCAN_CHAINS) $(if $(filter fdp_top,$(SCAN_TOP)),-DFDP_SCAN_PCLK)
+SCAN_MODELS    = tests/asap7_gate_models.sv build/scan/cells.v
+SCAN_MACROS    = rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_64x64.sv
+LIBERTY_DIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY   = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(LIBERTY_DIR)/asap7sc7p5t_$(group)))
+
+build/scan/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/cells.log -p "$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+$(SCAN_OUT)/netlist.v: $(SCAN_DATABASE)
+	@mkdir -p $(@D)
+	DATABASE=$(SCAN_DATABASE) NETLIST=$@ openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; exit 1; }
+
+scan-shift: build/scan/cells.v $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_OUT)
+	yosys -q -p "read_verilog -lib $(SCAN_MODELS); read_verilog -sv -lib $(SCAN_MACROS); read_verilog $(SCAN_NETLIST); \
+	  hierarchy -top $(SCAN_TOP); flatten; tee -q -o $(SCAN_OUT)/flops.txt select -count t:SDF*"
+	@grep -Eq '^[0-9]+ objects' $(SCAN_OUT)/flops.txt || { echo "FAIL: scan flop count not read from $(SCAN_OUT)/flops.txt"; exit 1; }
+	@if [ -n "$(SCAN_LIST)" ]; then awk '$$1 == "chain" { print $$3, $$6 }' $(SCAN_LIST) > $(SCAN_OUT)/lengths.txt; fi
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module fdp_scan_tb $(SCAN_DEFINES) \
+	  --Mdir $(SCAN_OUT)/obj -j $(CHECK_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  tests/fdp_scan_tb.sv $(SCAN_MODELS) $(SCAN_MACROS) $(SCAN_NETLIST) > $(SCAN_OUT)/build.log 2>&1 \
+	  || { grep -A3 '%Error' $(SCAN_OUT)/build.log | head -20; echo "FAIL: scan shift simulation did not build"; exit 1; }
+	@echo "$(SCAN_TOP) $(SCAN_NETLIST)"
+	@status=0; timeout $(CHECK_TIMEOUT) $(SCAN_OUT)/obj/Vfdp_scan_tb +flops=$$(cut -d' ' -f1 $(SCAN_OUT)/flops.txt) \
+	  $(if $(SCAN_LIST),+lengths=$(SCAN_OUT)/lengths.txt) > $(SCAN_OUT)/run.log 2>&1 || status=$$?; \
+	grep -E '^(pass|FAIL|PASS)' $(SCAN_OUT)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(SCAN_OUT)/run.log || grep -q '^FAIL' $(SCAN_OUT)/run.log; then \
+	  echo "FAIL: scan shift simulation, exit status $$status, see $(SCAN_OUT)/run.log"; exit 1; fi
+
+.PHONY: scan-shift
