@@ -296,3 +296,45 @@ scan-shift: build/scan/cells.v $(SCAN_NETLIST)
 	  echo "FAIL: scan shift simulation, exit status $$status, see $(SCAN_OUT)/run.log"; exit 1; fi
 
 .PHONY: scan-shift
+
+# Flat timing of the top with its four slices, and clock skew of one level
+# Each mode and corner is a session of its own. The netlists and parasitics
+# are those that the sign-off runs of both levels extract. FLAT_SPEF empty
+# times the netlists without parasitics, as an estimate, which fails.
+FLAT_TOP_OUT       ?= build/signoff/fdp_top-$(REV)
+FLAT_SLICE_OUT     ?= build/signoff/fdp_slice-$(REV)
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_OUT)/layout/final.v
+FLAT_SPEF          ?= yes
+FLAT_MODES         ?= func shift
+FLAT_CORNERS       ?= SS FF
+FLAT_OUT           ?= build/flat
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing: $$mode at $$corner"; \
+	  env MODE=$$mode CORNER=$$corner REPORT=$(FLAT_OUT) FLOW_HOME=$(FLOW_HOME) \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	    TOP_SPEF=$(if $(FLAT_SPEF),$(FLAT_TOP_OUT)/parasitics/$$corner.spef) \
+	    SLICE_SPEF=$(if $(FLAT_SPEF),$(FLAT_SLICE_OUT)/parasitics/$$corner.spef) \
+	    timeout $(CHECK_TIMEOUT) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|PASS|     )' $(FLAT_OUT)/$${mode}_$$corner.log \
+	    || { echo "FAIL: flat timing of $$mode at $$corner printed no result, see $(FLAT_OUT)/$${mode}_$$corner.log"; status=1; }; \
+	done; done; exit $$status
+
+# SKEW_SPEF empty estimates the parasitics from placement, which fails.
+define skew_rules
+skew-$(1): SKEW_SPEF ?= $(CURDIR)/build/signoff/$(1)-$(REV)/parasitics/SS.spef
+skew-$(1):
+	$$($(1)_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(REV)/$(CHECK_STAGE).odb) \
+	  SPEF=$$(SKEW_SPEF) \
+	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/level_skew.tcl
+
+.PHONY: skew-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call skew_rules,$(level))))
+
+.PHONY: flat-timing
