@@ -338,3 +338,19 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call skew_rules,$(level))))
 
 .PHONY: flat-timing
+
+# Every own check but the floorplan's, on the final views of both levels
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory check-cells || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=fdp_slice SCAN_CHAINS=4 SCAN_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  SCAN_LIST=build/fdp_slice/$(REV)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=fdp_top SCAN_CHAINS=20 \
+	  SCAN_NETLIST="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" || status=1; \
+	$(MAKE) --no-print-directory skew-fdp_slice || status=1; \
+	$(MAKE) --no-print-directory skew-fdp_top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
+
+.PHONY: own-checks
