@@ -154,8 +154,10 @@ module fdp_scan_tb;
         found   = $sformatf("%0d flops, but arrives %s", measured[chain], inverted[chain] ? "inverted" : "straight");
       end else begin
         verdict = "pass";
-        found   = $sformatf("%0d flops, arrives %s%s", measured[chain], inverted[chain] ? "inverted" : "straight",
-                            expected_known ? " as listed" : "");
+        found   = $sformatf("%0d flops, arrives %s", measured[chain], inverted[chain] ? "inverted" : "straight");
+        if (expected_known) begin
+          found = {found, " as listed"};
+        end
       end
       if (verdict == "FAIL") begin
         failures++;
