@@ -309,6 +309,7 @@ FLAT_SPEF          ?= yes
 FLAT_MODES         ?= func shift
 FLAT_CORNERS       ?= SS FF
 FLAT_OUT           ?= build/flat
+FLAT_TIMEOUT       ?= 3600
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
@@ -318,7 +319,7 @@ flat-timing:
 	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	    TOP_SPEF=$(if $(FLAT_SPEF),$(FLAT_TOP_OUT)/parasitics/$$corner.spef) \
 	    SLICE_SPEF=$(if $(FLAT_SPEF),$(FLAT_SLICE_OUT)/parasitics/$$corner.spef) \
-	    timeout $(CHECK_TIMEOUT) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	    timeout $(FLAT_TIMEOUT) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(pass|FAIL|PASS|     )' $(FLAT_OUT)/$${mode}_$$corner.log \
 	    || { echo "FAIL: flat timing of $$mode at $$corner printed no result, see $(FLAT_OUT)/$${mode}_$$corner.log"; status=1; }; \

@@ -146,36 +146,141 @@ against the final netlist. The a1 netlists are checked in the same way.
 =================
 
 Targets that the sign-off command does not measure are covered by the
-project's short scripts. Their state is listed below.
+project's own short scripts. Each prints one line a target with ``pass`` or
+``FAIL`` and its figure, ends with a ``PASS:`` or ``FAIL:`` line, and exits
+with a non-zero status on a miss. A missing file or tool, a crash, a time-out
+or a report that cannot be read is a failure. The checks are listed below.
 
-=======================================  ========================================
-Check                                    State
-=======================================  ========================================
-Floorplan and scan target check in CI    exists
-Scan shift simulation of all chains      planned for the first full pass
-Four-state reset simulation (Icarus)     planned for the first full pass
-Flat timing across the hierarchy         planned for the first full pass
-SLVT share, hold-buffer area, ECO size   planned for the first full pass
-=======================================  ========================================
+=====================================  ========================  =============================================
+Check                                  Command                   Input
+=====================================  ========================  =============================================
+Floorplan and scan targets             ``make check-floorplan``  placed database of each level
+Four-state reset simulation            ``make fourstate``        RTL of ``fdp_top``
+Cell mix (SLVT, hold buffers)          ``make check-cells``      final database of each level
+Scan shift simulation                  ``make scan-shift``       stitched netlist, chain count and chain list
+Flat timing and skew across levels     ``make flat-timing``      final netlists and SPEF of both levels
+Clock skew of one level                ``make skew-LEVEL``       final database and SPEF of the level
+=====================================  ========================  =============================================
 
-The floorplan and scan target check holds the placed design and the flow's
-settings to utilization, keep-outs, pin sides, macro orientation, chains and
-routing layers. The scan shift simulation shifts a pattern through each
-of the 20 chains in ``shift`` and compares it at ``scan_out``. The four-state
-simulation releases both resets from an unknown state and checks that no
-control output is unknown after reset. The flat timing check times the top
-with the slices' netlists and parasitics in place, and measures the clock
-skew of 100 ps across the hierarchy. The last check counts SLVT cells, hold
-buffer area and the instances that the a1 ECO adds, resizes or moves at each
-level.
+``make own-checks`` runs all of them but the floorplan check on the final
+views of both levels. The results so far are in the run record Own Checks.
+
+7.1 Four-state reset simulation
+-------------------------------
+
+``tests/fdp_fourstate_tb.sv`` simulates the RTL of ``fdp_top`` in Icarus,
+with the SRAM models of ``rtl/models`` and the kit's own Verilog model of the
+clock gate. Every flop and SRAM word starts at X. The clock, reset, valid,
+ready, select and mode inputs are always defined, and every payload input
+(``rx_data``, ``rx_sof``, the ``mrsp_`` fields, the APB address, data and
+strobes, ``scan_in``) is X while its valid or select is low and random
+otherwise. The run releases both resets from power-on, programs eight
+sources, sends random flits (three quarters from the programmed sources) with
+memory answering after 8 to 40 cycles, then applies ``rst_n`` alone in
+mid-traffic, and ``presetn`` alone in mid-access followed by an access in the
+first cycle after it ends.
+
+The outputs are sampled in the middle of every cycle of their clock from the
+edge at which the reset that drives them has taken effect to the end of the
+run, as listed below. The edge numbers are those of Whiting-FDP Interface,
+section 12, and the registered reset copies are those of Whiting-FDP
+Specification, section 4.2.
+
+=================================================================  ==============  ==============================================
+Output                                                             Checked from    Reason
+=================================================================  ==============  ==============================================
+``rx_ready``, ``tx_valid``, ``mreq_valid``, ``mrsp_ready``         edge R+3        gated by the core reset register (R+2)
+``tx_sof``, ``mreq_write``, ``scan_out``                           edge R+5        the last registered copy reaches the slices' units at R+4
+``apb_pready``, ``apb_pslverr``                                    edge S+3        APB reset register asserted at S+2
+``tx_data``, ``mreq_`` fields, ``apb_prdata``                      as above        only while valid, or on a read without error
+=================================================================  ==============  ==============================================
+
+A check is only as good as its stimulus. The run does not cover the scan
+modes, and ``scan_out`` is a constant in the RTL, so its line has meaning only
+on a netlist. It was seen to fail on a copy of the RTL with the reset of
+``mreq_write`` removed (``tests/cases/fourstate_mreq_write_reset.patch``):
+``mreq_write`` was unknown on 1,396 of 9,557 cycles.
+
+7.2 Cell mix
+------------
+
+``scripts/check_cells.tcl`` counts the standard cells of a level's database,
+leaving out macros, hardened blocks, taps, fillers and decaps. The SLVT share
+is the number of cells whose master ends in ``_SL`` over all standard cells,
+with a limit of 32%. A hold buffer is a cell that ``repair_timing -hold``
+inserted. OpenROAD names it ``hold`` followed by a number, under the path of
+the module whose net it buffers (``u_mrq/hold41237``), which was checked on a
+database after a trial hold repair. Its area must stay under 8% of the
+standard-cell area. The area of all buffers (``BUF`` and ``HB`` cells) is
+printed for reference. A hold buffer that a later stage renames, or a delay
+made of resized cells, is not counted. The check was seen to fail on the
+trial hold repair with a 120 ps margin (17.1% of the area in hold buffers)
+and on a copy with every second LVT and RVT cell turned SLVT (55.9%).
+
+7.3 Scan shift simulation
+-------------------------
+
+``tests/fdp_scan_tb.sv`` runs in Verilator on a stitched netlist with the
+cells that Yosys's ``read_liberty`` builds from the kit's Liberty, and with
+``tests/asap7_gate_models.sv`` for the clock gates, which Liberty describes by
+a state table, and for the taps, fillers and decaps. With ``test_mode`` and
+``scan_en`` at 1, it shifts an independent random pattern into every
+``scan_in`` for as many cycles as the netlist has scan flops, plus 256, and
+finds the delay and sense at which the pattern appears at ``scan_out``. Each
+chain passes when it appears at all, with the length and inversion that the
+stitching's chain list states, or, without a list, inverted exactly when the
+length is odd (SDFH has only QN). The measured lengths must add up to the
+number of scan flops that Yosys counts in the netlist, so every scan flop is on
+exactly one chain. The same testbench serves the slice (4 chains) and the top
+(20 chains, with the slices' netlist and ``pclk`` on the shift clock).
+Verilator is two-state, so an open scan input reads as 0. The check does not
+test capture, and it does not see a chain that is right in length but passes
+through the wrong flops. It was seen to fail on the slice's stitched netlist
+with the SI pin of one flop opened: chain 0 never delivered the pattern, and
+the chains held 9,357 of 12,476 flops.
+
+7.4 Flat timing and clock skew
+------------------------------
+
+``scripts/flat_timing.tcl`` runs in OpenSTA, one mode and one corner a
+session. It links the top's final netlist with the slice's netlist for all
+four instances, reads the SPEF of each level (the slice's with ``-path`` for
+each instance), propagates the clocks, and reads the constraints of the mode.
+Because the top's constraints derate only the egress buffer's SRAMs, the
+slices' other SRAMs are given the same 10% typical-view derate that the
+slice's constraints give them. It reports the following.
+
+- The spread of the ``clk`` arrival over every flop clock pin of both levels,
+  taking at each pin the midpoint of its early and late arrival, so that the
+  OCV derates do not count as skew. The limit is 100 ps. SRAM clock pins are
+  printed apart for reference.
+- The largest launch-to-capture skew among the 5,000 worst setup paths and
+  the 5,000 worst hold paths between registers of ``clk``, with the same
+  limit. Clock gate enables are left out, since a gate is clocked ahead of
+  its flops by design.
+- The worst setup and hold slack of paths through the slices' ports, and of
+  all paths.
+
+OpenSTA passes no clock edge through a clock gate whose test enable is held
+at 1, so in ``shift`` the check lifts the case analysis of ``scan_en`` and
+times the shift and functional paths together at the shift period. Without
+that, 11,042 of the slice's 12,476 flops had no clock arrival. A flop whose
+arrival cannot be read fails the skew lines. A run without parasitics fails,
+and its figures are estimates only.
+``scripts/level_skew.tcl`` reports the same skew lines for one level from its
+final database in OpenROAD. The flat check was seen to fail with a missing
+netlist, and on the placed netlists, which have no parasitics and no clock
+tree at the top (run record Own Checks, section 4).
 
 8. Status
 =========
 
-The twelve testbench runs, the reference model, the two model checks and the
-floorplan and scan target check exist and run. Coverage and mutants are run
-by the sign-off command. The scan shift simulation, the four-state reset
-simulation, the flat timing check and the count of SLVT cells, hold buffers
-and ECO instances are planned for the first full pass, and until then each
-stands as an open item of the sign-off. The gate-level runs wait for the
-netlists of the first full pass.
+The twelve testbench runs, the reference model, the two model checks, the
+floorplan and scan target check, the four-state reset simulation, the cell
+mix check, the scan shift simulation and the timing checks exist and run.
+Coverage and mutants are run by the sign-off command. The four-state
+simulation passes on the RTL, and the scan shift simulation passes on the
+slice's stitched netlist. The cell mix, skew and flat timing checks have run
+only on placed databases and netlists, which are not final, and the count of
+instances that the a1 ECO adds, resizes or moves is not written yet. The
+gate-level runs wait for the netlists of the first full pass.

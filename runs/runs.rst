@@ -21,3 +21,7 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``03_slice_placement.rst``, ``04_top_global_placement.rst``,
 ``05_slice_routability.rst``.
+
+The results of the project's own checks on these and later views (four-state
+simulation, cell mix, scan shift, clock skew and flat timing) are recorded in
+``own_checks.rst``.

@@ -13,10 +13,23 @@ proc verdict {passed target found} {
   puts [format "%-4s %-56s %s" [expr {$passed ? "pass" : "FAIL"}] $target $found]
 }
 
-# Arrival of the rising clock edge at every flop clock pin of a clock, midway
-# between its early and late arrival, so that the OCV derates do not count as
-# skew. Clock pins of SRAMs and hardened blocks are left out and returned
-# apart.
+# Arrival of the rising clock edge at a clock pin, midway between its early
+# and late arrival, so that the OCV derates do not count as skew. Empty when
+# the timer gives no finite arrival, as for a pin that the clock does not reach
+# in this mode.
+proc clock_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  foreach value [list $early $late] {
+    if {![string is double -strict $value] || $value < -1e20 || $value > 1e20} {
+      return ""
+    }
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Arrivals at every flop clock pin of a clock. Clock pins of SRAMs and
+# hardened blocks are left out and returned apart.
 # Returns {count unread minimum min_pin maximum max_pin macro_minimum
 # macro_maximum}.
 proc flop_arrivals {clock} {
@@ -29,13 +42,11 @@ proc flop_arrivals {clock} {
   set macro_minimum 1e30
   set macro_maximum -1e30
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
-    set early [get_property $pin arrival_min_rise]
-    set late  [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
       incr unread
       continue
     }
-    set arrival [expr {($early + $late) / 2.0}]
     if {![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
       set macro_minimum [expr {min($macro_minimum, $arrival)}]
       set macro_maximum [expr {max($macro_maximum, $arrival)}]
@@ -55,12 +66,11 @@ proc flop_arrivals {clock} {
 }
 
 # Worst skew between launch and capture on the most critical paths between
-# registers of a clock (flops and SRAMs), from the arrivals at their clock
-# pins as above. Clock gate enables are left out, since a gate is clocked
-# early by design.
-# Returns {paths skew launch capture}.
+# registers of a clock (flops, SRAMs and hardened blocks), from the arrivals
+# at their clock pins as above. Clock gate enables are left out, since a gate
+# is clocked early by design.
+# Returns {paths unread skew launch capture}.
 proc path_skew {clock side count} {
-  set registers [all_registers -clock [get_clocks $clock] -edge_triggered]
   set ends [find_timing_paths -path_delay [expr {$side eq "setup" ? "max" : "min"}] \
               -group_path_count $count -endpoint_path_count 1 \
               -from [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] \
@@ -75,11 +85,15 @@ proc path_skew {clock side count} {
   set worst -1.0
   set launch ""
   set capture ""
+  set unread 0
   foreach pair $pairs {
     set arrivals {}
     foreach cell $pair {
-      set pin [get_pins -of_objects $cell -filter "is_register_clock"]
-      lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+      lappend arrivals [clock_arrival [get_pins -of_objects $cell -filter "is_register_clock"]]
+    }
+    if {"" in $arrivals} {
+      incr unread
+      continue
     }
     set skew [expr {abs([lindex $arrivals 1] - [lindex $arrivals 0])}]
     if {$skew > $worst} {
@@ -88,7 +102,7 @@ proc path_skew {clock side count} {
       set capture [get_full_name [lindex $pair 1]]
     }
   }
-  return [list [llength $pairs] $worst $launch $capture]
+  return [list [llength $pairs] $unread $worst $launch $capture]
 }
 
 # Skew lines of one clock
@@ -102,8 +116,9 @@ proc skew_verdicts {clock limit scope} {
     puts [format "     %-56s %s" "$clock arrival at macro clock pins, for reference" [format "%.1f to %.1f ps" $macro_minimum $macro_maximum]]
   }
   foreach side {setup hold} {
-    lassign [path_skew $clock $side 5000] paths skew launch capture
-    verdict [expr {$paths > 0 && $skew <= $limit}] "$clock skew on the worst $side paths, at most $limit ps" \
-      [expr {$paths > 0 ? [format "%.1f ps over %d paths, %s to %s" $skew $paths $launch $capture] : "no path between flops"}]
+    lassign [path_skew $clock $side 5000] paths unread skew launch capture
+    verdict [expr {$paths > 0 && $unread == 0 && $skew <= $limit}] "$clock skew on the worst $side paths, at most $limit ps" \
+      [expr {$paths > 0 ? [format "%.1f ps over %d paths (%d unread), %s to %s" $skew $paths $unread $launch $capture] \
+                        : "no path between registers"}]
   }
 }

@@ -66,6 +66,13 @@ verdict $extracted "parasitics of both levels read" [expr {$extracted ? "$::env(
 
 set ::clock_tree_built 1
 read_sdc [file join $script_dir .. constraints fdp_top_$mode.sdc]
+
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+# which leaves every gated flop without a clock in shift. scan_en is left free
+# there, so shift and functional paths are timed together at the shift period.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 

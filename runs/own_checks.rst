@@ -1,0 +1,168 @@
+==============
+Own Checks
+==============
+
+The project's own checks (Whiting-FDP Verification Plan, section 7) were run
+on the views that exist before the first full pass: the RTL, the slice placed
+by run 05, the top after global placement (run 04), and the slice stitched
+and given a clock tree by the slice flow under development. Only the
+four-state simulation ran on its final input. Every figure from a placed
+database or netlist is not final, and the timing figures without parasitics
+are estimates. The checks were run with 2 threads.
+
+1. Four-state reset simulation
+==============================
+
+``make fourstate`` on the RTL of ``fdp_top`` (Icarus 13, seed 1) passed. The
+run took 1.4 minutes for 9,562 core cycles, and 135 requests reached
+``mreq_`` and 568 beats left on ``tx_``.
+
+::
+
+    pass rx_ready                                         known on all 9559 cycles
+    pass tx_sof                                           known on all 9557 cycles
+    pass mreq_write                                       known on all 9557 cycles
+    pass apb_pslverr                                      known on all 952 cycles
+    pass mreq_addr, mreq_tag, mreq_data while mreq_valid  known on all 153 cycles
+    PASS: fdp_top four-state, 12 targets met
+
+A first version checked every core output from edge R+3, and ``tx_sof`` was
+unknown in that one cycle at power-on. The packer takes its reset from a
+registered copy of the core reset register, one cycle later (Whiting-FDP
+Specification, section 4.2), and ``tx_valid`` is low in that cycle, so the
+outputs that are not gated by the reset register are now checked from R+5,
+when the last copy has reached the slices' units.
+
+The check was seen to fail on a copy of the RTL in the build folder with the
+reset of ``mreq_write`` in ``fdp_mem_arb`` removed
+(``tests/cases/fourstate_mreq_write_reset.patch``)::
+
+    FAIL mreq_write                                       unknown on 1396 of 9557 cycles, first at 6000, clk cycle 6
+    FAIL: fdp_top four-state, 1 targets missed
+
+2. Cell mix
+===========
+
+``scripts/check_cells.tcl`` was run on the databases below. Only the slice
+flow's ``cts.odb`` has been through hold repair (with a 10 ps margin).
+
+=====================================================  ===========  =======  ==============  ===================
+Database                                               Std. cells   SLVT     Hold buffers    All buffers (area)
+=====================================================  ===========  =======  ==============  ===================
+``fdp_slice`` placed, run 05 (``place.odb``)           55,940       15.4%    0               14.6%
+``fdp_top`` after global placement, run 04             106,645      6.2%     0               49.0%
+``fdp_slice`` after clock tree, hold repair             63,532       14.5%    3.25%           24.2%
+Slice trial hold repair, 120 ps margin at FF           73,731       11.7%    17.1% (FAIL)    29.2%
+Same, every second LVT and RVT cell made SLVT          73,731       55.9%    17.1% (FAIL)    29.2%
+=====================================================  ===========  =======  ==============  ===================
+
+The two trial databases were made in the build folder from the placed slice
+with ideal clocks. The hold repair inserted 17,791 instances named ``hold``
+and a number, most of them under a module path (``u_mrq/hold41237``,
+``HB4xp67_ASAP7_75t_R``), although its log reported 1,835. A first version of
+the check matched the name at the top only and counted 6,425 of them (6.2%,
+a pass), so it now matches the last path element.
+
+3. Scan shift simulation
+========================
+
+The slice's chains were stitched by the slice flow under development (its
+``chains.odb`` and ``scan_chains.txt``, four chains of 3,119 flops by
+location). ``make scan-shift`` wrote the netlist from that database and
+passed against the chain list::
+
+    pass chain 0 shifts scan_in to scan_out       3119 flops, arrives inverted as listed
+    pass chain 3 shifts scan_in to scan_out       3119 flops, arrives inverted as listed
+    pass every scan flop on one chain             12476 of 12476 scan flops
+    PASS: scan shift, 4 chains
+
+With the SI pin of ``u_in/g_entry[3].data_q[149]`` opened in a copy of that
+netlist, the check failed::
+
+    FAIL chain 0 shifts scan_in to scan_out       pattern never arrives (12732 shift cycles)
+    FAIL every scan flop on one chain             9357 of 12476 scan flops
+    FAIL: scan shift, 2 targets missed
+
+Before that netlist existed the simulation was built on the placed slice of
+run 05, stitched in the build folder into four chains by location, where it
+also passed. Icarus ran that netlist at about 22 cycles a second, too slow for
+the 12,732 cycles that the slice needs and far too slow for the top, so the
+check runs in Verilator. Its C++ took 14.5 minutes to compile at ``-O1`` and
+27 seconds at ``-O0``, and the whole check takes under two minutes at
+``-O0``. The check also passed on the slice's ``cts.odb``, with its clock
+tree, and on the chains as the slice flow stitched them again later.
+
+4. Clock skew and flat timing
+=============================
+
+The per-level skew report was run on the slice with its clock tree (the slice
+flow's ``cts.odb``) at SS, with parasitics estimated from placement::
+
+    FAIL extracted parasitics read                                none, estimated from placement
+    pass clk arrival spread at fdp_slice flops, at most 100 ps    82.3 ps over 12476 flops (0 unread), 345.2 ... to 427.5 ...
+         clk arrival at macro clock pins, for reference           414.8 to 445.6 ps
+    pass clk skew on the worst setup paths, at most 100 ps        78.5 ps over 5000 paths, u_check/u_credit/u_macro to u_cfg.cfg_err$_SDFF_PN0_
+    pass clk skew on the worst hold paths, at most 100 ps         38.8 ps over 5000 paths, ...
+    FAIL: fdp_slice clock skew at SS (estimate without extraction), 1 targets missed
+
+A first version took the path skew from ``report_clock_skew``, which gave
+254.8 ps for setup. Its worst case was a clock-gating check, from
+``u_in/write_pointer[0]`` to the clock pin of the gate of
+``u_in/g_entry[3]``, which sits ahead of its flops in the tree by design. The
+path skew is now measured between registers only.
+
+The same report on the top after global placement (run 04), which has no
+clock tree, read a spread of 47,076 ps over 12,641 flops, and so failed.
+
+``make flat-timing`` was run without parasitics on the netlist of the top after
+global placement (run 04) with the slice's netlist from ``cts.odb``, so that
+the slices had a clock tree and the top had none. Each session took 6 to 17
+minutes. Every timing line of these runs shows the missing top-level tree, not
+the design, and the runs fail as they must::
+
+    pass four slices linked from the slice netlist                4 found
+    FAIL parasitics of both levels read                           none, so every figure is an estimate
+    FAIL clk arrival spread at all flops, at most 100 ps          1599.9 ps over 62488 flops (0 unread), ...
+    FAIL setup slack across the slice boundary                    -1536.3 ps, u_rsp_route.rsp_data[4]$_DFF_P_/QN to g_slice[0].u_slice/...
+    FAIL hold slack across the slice boundary                     -1797.6 ps, g_slice[1].u_slice/u_mrq/mrq_data[466]$_DFF_P_/QN to ...
+    FAIL: flat timing, func at SS (estimate without parasitics), 8 targets missed
+
+The figures of the two sessions run are listed below.
+
+========================================  ==============  ==============
+Figure (estimate, no parasitics)          func at SS      shift at FF
+========================================  ==============  ==============
+Flop arrival spread, 62,488 flops         1,599.9 ps      750.2 ps
+Skew on the worst setup paths             1,552.0 ps      727.0 ps
+Skew on the worst hold paths              1,599.9 ps      750.2 ps
+Setup slack across the slice boundary     -1,536.3 ps     +4,377.8 ps
+Setup slack, all paths                    -2,146.2 ps     +538.6 ps
+Hold slack across the slice boundary      -1,797.6 ps     -750.5 ps
+Hold slack, all paths                     -2,089.5 ps     -923.2 ps
+========================================  ==============  ==============
+
+The first session in ``shift`` stopped on a Tcl error, because clock pins
+behind the clock gates had no finite arrival: OpenSTA passes no edge through
+a gate whose SE is held at 1. An arrival that cannot be read now counts as a
+failure of the skew lines, and in ``shift`` the check leaves ``scan_en`` free
+(Whiting-FDP Verification Plan, section 7.4). On the slice in ``shift`` at FF
+that took the flops with an arrival from 1,434 to all 12,476, with a spread of
+69.9 ps. The check was also seen to fail when the final netlists do not
+exist::
+
+    Error: cannot read file build/signoff/fdp_top-a0/layout/final.v.
+    FAIL: flat timing of func at SS printed no result, see build/flat/missing/func_SS.log
+
+A 20-chain scan shift of the top after global placement with the stitched
+slices passed for the 16 slice chains (3,119 flops each, inverted) and failed
+for the top's own chains 16 to 19, which are not stitched yet (49,904 of
+62,588 scan flops on chains).
+
+5. Not checked
+==============
+
+The cell mix, skew and flat timing checks have not run on final databases,
+netlists or SPEF, since none exists yet. The top's own chains are not
+stitched, so the 20-chain scan shift has not passed. The count of instances
+that the a1 ECO adds, resizes or moves is not written. The four-state
+simulation covers the RTL only, in ``func``.

@@ -80,6 +80,7 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan and scan target check |
 | `make place` | Both levels from RTL through placement, with cell counts, timing reports and pictures under `build/` (one command rebuilds every result) |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
+| `make own-checks` | The project's own checks on the final views: four-state reset simulation, SLVT and hold-buffer share, scan shift through every chain, clock skew and flat timing across the levels (`make fourstate`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
 
 `.ci/run` installs what it needs and calls `make ci`. Results go to `build/`,
 which is not part of the repository.
