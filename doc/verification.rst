@@ -199,7 +199,7 @@ A check is only as good as its stimulus. The run does not cover the scan
 modes, and ``scan_out`` is a constant in the RTL, so its line has meaning only
 on a netlist. It was seen to fail on a copy of the RTL with the reset of
 ``mreq_write`` removed (``tests/cases/fourstate_mreq_write_reset.patch``):
-``mreq_write`` was unknown on 1,396 of 9,557 cycles.
+``mreq_write`` was unknown on 1,402 of 9,557 cycles.
 
 7.2 Cell mix
 ------------
@@ -209,7 +209,7 @@ leaving out macros, hardened blocks, taps, fillers and decaps. The SLVT share
 is the number of cells whose master ends in ``_SL`` over all standard cells,
 with a limit of 32%. A hold buffer is a cell that ``repair_timing -hold``
 inserted. OpenROAD names it ``hold`` followed by a number, under the path of
-the module whose net it buffers (``u_mrq/hold41237``), which was checked on a
+the module whose net it buffers (``u_mrq/hold36985``), which was checked on a
 database after a trial hold repair. Its area must stay under 8% of the
 standard-cell area. The area of all buffers (``BUF`` and ``HB`` cells) is
 printed for reference. A hold buffer that a later stage renames, or a delay

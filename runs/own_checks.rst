@@ -1,6 +1,6 @@
-==============
+==========
 Own Checks
-==============
+==========
 
 The project's own checks (Whiting-FDP Verification Plan, section 7) were run
 on the views that exist before the first full pass: the RTL, the slice placed
@@ -14,8 +14,8 @@ are estimates. The checks were run with 2 threads.
 ==============================
 
 ``make fourstate`` on the RTL of ``fdp_top`` (Icarus 13, seed 1) passed. The
-run took 1.4 minutes for 9,562 core cycles, and 135 requests reached
-``mreq_`` and 568 beats left on ``tx_``.
+run took 1.4 minutes for 9,562 core cycles, and 153 requests reached
+``mreq_`` and 564 beats left on ``tx_``.
 
 ::
 
@@ -23,7 +23,7 @@ run took 1.4 minutes for 9,562 core cycles, and 135 requests reached
     pass tx_sof                                           known on all 9557 cycles
     pass mreq_write                                       known on all 9557 cycles
     pass apb_pslverr                                      known on all 952 cycles
-    pass mreq_addr, mreq_tag, mreq_data while mreq_valid  known on all 153 cycles
+    pass mreq_addr, mreq_tag, mreq_data while mreq_valid  known on all 175 cycles
     PASS: fdp_top four-state, 12 targets met
 
 A first version checked every core output from edge R+3, and ``tx_sof`` was
@@ -37,7 +37,7 @@ The check was seen to fail on a copy of the RTL in the build folder with the
 reset of ``mreq_write`` in ``fdp_mem_arb`` removed
 (``tests/cases/fourstate_mreq_write_reset.patch``)::
 
-    FAIL mreq_write                                       unknown on 1396 of 9557 cycles, first at 6000, clk cycle 6
+    FAIL mreq_write                                       unknown on 1402 of 9557 cycles, first at 6000, clk cycle 6
     FAIL: fdp_top four-state, 1 targets missed
 
 2. Cell mix
@@ -58,10 +58,14 @@ Same, every second LVT and RVT cell made SLVT          73,731       55.9%    17.
 
 The two trial databases were made in the build folder from the placed slice
 with ideal clocks. The hold repair inserted 17,791 instances named ``hold``
-and a number, most of them under a module path (``u_mrq/hold41237``,
+and a number, most of them under a module path (``u_mrq/hold36985``, an
 ``HB4xp67_ASAP7_75t_R``), although its log reported 1,835. A first version of
 the check matched the name at the top only and counted 6,425 of them (6.2%,
-a pass), so it now matches the last path element.
+a pass), so it now matches the last path element. The same difference shows
+on ``cts.odb``: 1,795 hold buffers carry a name at the top of the hierarchy,
+which is the count of the slice flow's own record (1.8% of the area), and
+1,477 more sit under ``u_rspq`` and ``u_check``, for 3,272 in all and 3.25%.
+Both figures are within the 8% limit.
 
 3. Scan shift simulation
 ========================

@@ -7,7 +7,7 @@
 # Standard cells are every instance but macros, hardened blocks, taps, fillers
 # and decaps. A hold buffer is an instance that repair_timing -hold made,
 # which it names hold followed by a number, under the path of the module
-# whose net it buffers (u_mrq/hold1234). A buffer is any BUF or HB cell.
+# whose net it buffers (u_mrq/hold36985). A buffer is any BUF or HB cell.
 
 read_db $::env(DATABASE)
 set level $::env(LEVEL)

@@ -205,6 +205,14 @@ module fdp_fourstate_tb;
     mreq_ready <= ($urandom_range(7) != 0);
   end
 
+  function automatic logic [511:0] random_beat();
+    logic [511:0] beat;
+    for (int word = 0; word < 16; word++) begin
+      beat[32*word +: 32] = $urandom();
+    end
+    return beat;
+  endfunction
+
   // Memory: in-order responses after 8 to 40 cycles, and stray responses
   // while the port drains, which it drops
   int          response_due [$];
@@ -232,13 +240,13 @@ module fdp_fourstate_tb;
         mrsp_tag   <= response_tag.pop_front();
         mrsp_write <= $urandom_range(1);
         mrsp_err   <= ($urandom_range(15) == 0);
-        mrsp_data  <= {16{$urandom()}};
+        mrsp_data  <= random_beat();
       end else if (stray && $urandom_range(7) == 0) begin
         mrsp_valid <= 1'b1;
         mrsp_tag   <= 10'($urandom());
         mrsp_write <= $urandom_range(1);
         mrsp_err   <= $urandom_range(1);
-        mrsp_data  <= {16{$urandom()}};
+        mrsp_data  <= random_beat();
       end
     end
   end
