@@ -321,8 +321,9 @@ flat-timing:
 	    SLICE_SPEF=$(if $(FLAT_SPEF),$(FLAT_SLICE_OUT)/parasitics/$$corner.spef) \
 	    timeout $(FLAT_TIMEOUT) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	    > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(pass|FAIL|PASS|     )' $(FLAT_OUT)/$${mode}_$$corner.log \
-	    || { echo "FAIL: flat timing of $$mode at $$corner printed no result, see $(FLAT_OUT)/$${mode}_$$corner.log"; status=1; }; \
+	  grep -E '^(pass|FAIL|PASS|     )' $(FLAT_OUT)/$${mode}_$$corner.log; \
+	  grep -Eq '^(PASS|FAIL): flat timing' $(FLAT_OUT)/$${mode}_$$corner.log \
+	    || { echo "FAIL: flat timing of $$mode at $$corner did not finish, see $(FLAT_OUT)/$${mode}_$$corner.log"; status=1; }; \
 	done; done; exit $$status
 
 # SKEW_SPEF empty estimates the parasitics from placement, which fails.

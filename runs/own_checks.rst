@@ -155,7 +155,7 @@ that took the flops with an arrival from 1,434 to all 12,476, with a spread of
 exist::
 
     Error: cannot read file build/signoff/fdp_top-a0/layout/final.v.
-    FAIL: flat timing of func at SS printed no result, see build/flat/missing/func_SS.log
+    FAIL: flat timing of func at SS did not finish, see build/flat/missing/func_SS.log
 
 A 20-chain scan shift of the top after global placement with the stitched
 slices passed for the 16 slice chains (3,119 flops each, inverted) and failed
