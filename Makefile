@@ -283,7 +283,8 @@ scan-shift: build/scan/cells.v $(SCAN_NETLIST)
 	yosys -q -p "read_verilog -lib $(SCAN_MODELS); read_verilog -sv -lib $(SCAN_MACROS); read_verilog $(SCAN_NETLIST); \
 	  hierarchy -top $(SCAN_TOP); flatten; tee -q -o $(SCAN_OUT)/flops.txt select -count t:SDF*"
 	@grep -Eq '^[0-9]+ objects' $(SCAN_OUT)/flops.txt || { echo "FAIL: scan flop count not read from $(SCAN_OUT)/flops.txt"; exit 1; }
-	@if [ -n "$(SCAN_LIST)" ]; then awk '$$1 == "chain" { print $$3, $$6 }' $(SCAN_LIST) > $(SCAN_OUT)/lengths.txt; fi
+	@if [ -n "$(SCAN_LIST)" ]; then \
+	  awk '$$1 == "chain" { print $$2, $$3, $$6 }' $(SCAN_LIST) | sort -n | cut -d' ' -f2- > $(SCAN_OUT)/lengths.txt; fi
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module fdp_scan_tb $(SCAN_DEFINES) \
 	  --Mdir $(SCAN_OUT)/obj -j $(CHECK_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  tests/fdp_scan_tb.sv $(SCAN_MODELS) $(SCAN_MACROS) $(SCAN_NETLIST) > $(SCAN_OUT)/build.log 2>&1 \
