@@ -195,9 +195,8 @@ Output                                                             Checked from 
 ``tx_data``, ``mreq_`` fields, ``apb_prdata``                      as above        only while valid, or on a read without error
 =================================================================  ==============  ==============================================
 
-A check is only as good as its stimulus. The run does not cover the scan
-modes, and ``scan_out`` is a constant in the RTL, so its line has meaning only
-on a netlist. It was seen to fail on a copy of the RTL with the reset of
+The run does not cover the scan modes, and ``scan_out`` is a constant in the
+RTL, so its line has meaning only on a netlist. It was seen to fail on a copy of the RTL with the reset of
 ``mreq_write`` removed (``tests/cases/fourstate_mreq_write_reset.patch``):
 ``mreq_write`` was unknown on 1,402 of 9,557 cycles.
 
@@ -226,8 +225,8 @@ cells that Yosys's ``read_liberty`` builds from the kit's Liberty, and with
 a state table, and for the taps, fillers and decaps. With ``test_mode`` and
 ``scan_en`` at 1, it shifts an independent random pattern into every
 ``scan_in`` for as many cycles as the netlist has scan flops, plus 256, and
-finds the delay and sense at which the pattern appears at ``scan_out``. Each
-chain passes when it appears at all, with the length and inversion that the
+finds the delay and sense at which the pattern appears at ``scan_out``. A
+chain passes when its pattern arrives with the length and inversion that the
 stitching's chain list states, or, without a list, inverted exactly when the
 length is odd (SDFH has only QN). The measured lengths must add up to the
 number of scan flops that Yosys counts in the netlist, so every scan flop is on
@@ -267,6 +266,7 @@ times the shift and functional paths together at the shift period. Without
 that, 11,042 of the slice's 12,476 flops had no clock arrival. A flop whose
 arrival cannot be read fails the skew lines. A run without parasitics fails,
 and its figures are estimates only.
+
 ``scripts/level_skew.tcl`` reports the same skew lines for one level from its
 final database in OpenROAD. The flat check was seen to fail with a missing
 netlist, and on the placed netlists, which have no parasitics and no clock
@@ -280,7 +280,8 @@ floorplan and scan target check, the four-state reset simulation, the cell
 mix check, the scan shift simulation and the timing checks exist and run.
 Coverage and mutants are run by the sign-off command. The four-state
 simulation passes on the RTL, and the scan shift simulation passes on the
-slice's stitched netlist. The cell mix, skew and flat timing checks have run
+slice's stitched netlist. The top's own four chains are not stitched yet, so
+the shift through all 20 chains fails on chains 16 to 19. The cell mix, skew and flat timing checks have run
 only on placed databases and netlists, which are not final, and the count of
 instances that the a1 ECO adds, resizes or moves is not written yet. The
 gate-level runs wait for the netlists of the first full pass.
