@@ -244,7 +244,10 @@ the chains held 9,357 of 12,476 flops.
 ``scripts/flat_timing.tcl`` runs in OpenSTA, one mode and one corner a
 session. It links the top's final netlist with the slice's netlist for all
 four instances, reads the SPEF of each level (the slice's with ``-path`` for
-each instance), propagates the clocks, and reads the constraints of the mode.
+each instance), propagates the clocks, and reads the constraints of the mode,
+after which it reads the SPEF again, because the port loads that the
+constraints set are otherwise timed wrongly. Every driver must be annotated,
+since ``read_spef`` only warns about names that it cannot match.
 Because the top's constraints derate only the egress buffer's SRAMs, the
 slices' other SRAMs are given the same 10% typical-view derate that the
 slice's constraints give them. It reports the following.

@@ -157,6 +157,21 @@ exist::
     Error: cannot read file build/signoff/fdp_top-a0/layout/final.v.
     FAIL: flat timing of func at SS did not finish, see build/flat/missing/func_SS.log
 
+To exercise the SPEF path, each level's parasitics were estimated from
+placement and written as SPEF by ``estimate_parasitics -spef_file`` in the
+build folder, and ``func`` at SS was timed with them. The slice's SPEF was
+read for each instance, but the new annotation line failed with 31,426
+drivers unannotated and 53,950 partly annotated: that writer leaves the ``/``
+in flattened instance names (``u_apb/_0766_``) unescaped, and OpenSTA reads
+it as a hierarchy divider, with a warning only. The slack and skew lines of
+that run (spread 5,348.6 ps, setup -4,073.1 ps and hold -4,534.0 ps) show the
+top's missing clock tree as before. The per-level report read the slice's
+SPEF in OpenROAD and gave the same figures as the estimate above (82.3 ps).
+
+A first version of the flat script read the SPEF before the constraints
+only. The constraints set the port loads, which are timed wrongly until the
+SPEF is read again, so it is now read a second time after them.
+
 A 20-chain scan shift of the top after global placement with the stitched
 slices passed for the 16 slice chains (3,119 flops each, inverted) and failed
 for the top's own chains 16 to 19, which are not stitched yet (49,904 of

@@ -49,13 +49,34 @@ verdict [expr {[llength $slices] == 4}] "four slices linked from the slice netli
 
 set extracted [expr {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne "" &&
                      [info exists ::env(SLICE_SPEF)] && $::env(SLICE_SPEF) ne ""}]
-if {$extracted} {
+proc read_parasitics {} {
+  global slices
   read_spef $::env(TOP_SPEF)
   foreach slice $slices {
     read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
   }
 }
+
+if {$extracted} {
+  read_parasitics
+}
 verdict $extracted "parasitics of both levels read" [expr {$extracted ? "$::env(TOP_SPEF), $::env(SLICE_SPEF) four times" : "none, so every figure is an estimate"}]
+
+# Annotation
+# A slice path that the SPEF does not match leaves its nets unannotated, and
+# read_spef only warns.
+if {$extracted} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {[regexp {Found (\d+) unannotated drivers} $text -> unannotated] &&
+      [regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    verdict [expr {$unannotated == 0 && $partial == 0}] "every driver annotated" \
+      "$unannotated unannotated, $partial partially"
+  } else {
+    verdict 0 "every driver annotated" "report_parasitic_annotation not read"
+  }
+}
 
 # ============================================================================
 # Constraints
@@ -72,6 +93,12 @@ read_sdc [file join $script_dir .. constraints fdp_top_$mode.sdc]
 # there, so shift and functional paths are timed together at the shift period.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+}
+
+# The port loads that the constraints set are timed wrongly until the SPEF is
+# read again after them.
+if {$extracted} {
+  read_parasitics
 }
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]

@@ -24,6 +24,12 @@ verdict $extracted "extracted parasitics read" [expr {$extracted ? $::env(SPEF) 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# The port loads that the constraints set are timed wrongly until the SPEF is
+# read again after them.
+if {$extracted} {
+  read_spef $::env(SPEF)
+}
+
 skew_verdicts clk 100 "$level"
 
 set estimate [expr {$extracted ? "" : " (estimate without extraction)"}]
