@@ -213,17 +213,18 @@ CELL_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RV
 # Four-state simulation in Icarus
 # The clock gate is the kit's own model. FOURSTATE_RTL names another copy of
 # rtl/, such as a mutant under build/.
-FOURSTATE_RTL ?= rtl
-FOURSTATE_OUT ?= build/fourstate
-FOURSTATE_SRC  = $(FOURSTATE_RTL)/fdp_pkg.sv tests/fdp_fourstate_tb.sv \
-                 $(patsubst rtl/%,$(FOURSTATE_RTL)/%,$(filter-out rtl/fdp_pkg.sv,$(call rtl_of,fdp_top))) \
-                 $(wildcard $(FOURSTATE_RTL)/models/*.sv) $(CELL_MODELS)
+FOURSTATE_RTL  ?= rtl
+FOURSTATE_OUT  ?= build/fourstate
+FOURSTATE_SEED ?= 1
+FOURSTATE_SRC   = $(FOURSTATE_RTL)/fdp_pkg.sv tests/fdp_fourstate_tb.sv \
+                  $(patsubst rtl/%,$(FOURSTATE_RTL)/%,$(filter-out rtl/fdp_pkg.sv,$(call rtl_of,fdp_top))) \
+                  $(wildcard $(FOURSTATE_RTL)/models/*.sv) $(CELL_MODELS)
 
 fourstate:
 	@mkdir -p $(FOURSTATE_OUT)
 	iverilog -g2012 -o $(FOURSTATE_OUT)/fdp_top.vvp -s fdp_fourstate_tb $(FOURSTATE_SRC) > $(FOURSTATE_OUT)/compile.log 2>&1 \
 	  || { grep -v 'sorry: constant selects' $(FOURSTATE_OUT)/compile.log | tail -20; exit 1; }
-	@status=0; timeout $(CHECK_TIMEOUT) vvp -n $(FOURSTATE_OUT)/fdp_top.vvp > $(FOURSTATE_OUT)/run.log 2>&1 || status=$$?; \
+	@status=0; timeout $(CHECK_TIMEOUT) vvp -n $(FOURSTATE_OUT)/fdp_top.vvp +seed=$(FOURSTATE_SEED) > $(FOURSTATE_OUT)/run.log 2>&1 || status=$$?; \
 	grep -E '^(pass|FAIL|PASS|     )' $(FOURSTATE_OUT)/run.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(FOURSTATE_OUT)/run.log || grep -q '^FAIL' $(FOURSTATE_OUT)/run.log; then \
 	  echo "FAIL: four-state simulation, exit status $$status, see $(FOURSTATE_OUT)/run.log"; exit 1; fi

@@ -15,7 +15,8 @@ are estimates. The checks were run with 2 threads.
 
 ``make fourstate`` on the RTL of ``fdp_top`` (Icarus 13, seed 1) passed. The
 run took 1.4 minutes for 9,562 core cycles, and 153 requests reached
-``mreq_`` and 564 beats left on ``tx_``.
+``mreq_`` and 564 beats left on ``tx_``. Seeds 2 and 3 passed as well (146 and
+134 requests).
 
 ::
 
