@@ -1,10 +1,9 @@
 // ----------------------------------------------------------------------------
 // fdp_scan_tb.sv : shift simulation through every scan chain
 // ----------------------------------------------------------------------------
-// FDP_SCAN_TOP names the module and FDP_SCAN_CHAINS its chain count.
-// FDP_SCAN_PCLK is defined for a level with an APB clock, which then runs on
-// the shift clock. Ports other than clocks, resets and scan are left open,
-// since shift selects SI in every scan flop.
+// The level, its chain count and its APB clock come from the defines that
+// make scan-shift sets. Ports other than clocks, resets and scan are left
+// open, because shift selects SI in every scan flop.
 module fdp_scan_tb;
 
   timeunit 1ns;
