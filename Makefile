@@ -262,3 +262,162 @@ model:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/$(REV))
+
+# ============================================================================
+# Own checks
+# ============================================================================
+# Targets that the sign-off command does not measure. Each prints one line a
+# target and fails on a miss, and also when it cannot run.
+
+CHECK_THREADS ?= 2
+CHECK_TIMEOUT ?= 1800
+CELL_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Four-state simulation in Icarus
+# The clock gate is the kit's own model. FOURSTATE_RTL names another copy of
+# rtl/, such as a mutant under build/.
+FOURSTATE_RTL  ?= rtl
+FOURSTATE_OUT  ?= build/fourstate
+FOURSTATE_SEED ?= 1
+FOURSTATE_SRC   = $(FOURSTATE_RTL)/fdp_pkg.sv tests/fdp_fourstate_tb.sv \
+                  $(patsubst rtl/%,$(FOURSTATE_RTL)/%,$(filter-out rtl/fdp_pkg.sv,$(call rtl_of,fdp_top))) \
+                  $(wildcard $(FOURSTATE_RTL)/models/*.sv) $(CELL_MODELS)
+
+fourstate:
+	@mkdir -p $(FOURSTATE_OUT)
+	iverilog -g2012 -o $(FOURSTATE_OUT)/fdp_top.vvp -s fdp_fourstate_tb $(FOURSTATE_SRC) > $(FOURSTATE_OUT)/compile.log 2>&1 \
+	  || { grep -v 'sorry: constant selects' $(FOURSTATE_OUT)/compile.log | tail -20; exit 1; }
+	@status=0; timeout $(CHECK_TIMEOUT) vvp -n $(FOURSTATE_OUT)/fdp_top.vvp +seed=$(FOURSTATE_SEED) > $(FOURSTATE_OUT)/run.log 2>&1 || status=$$?; \
+	grep -E '^(pass|FAIL|PASS|     )' $(FOURSTATE_OUT)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(FOURSTATE_OUT)/run.log || grep -q '^FAIL' $(FOURSTATE_OUT)/run.log; then \
+	  echo "FAIL: four-state simulation, exit status $$status, see $(FOURSTATE_OUT)/run.log"; exit 1; fi
+
+.PHONY: fourstate
+
+# Cell mix of a level: SLVT share and hold-buffer area
+# The database is the level's final one unless CHECK_STAGE names another
+# stage, or CHECK_DATABASE another file.
+CHECK_STAGE ?= final
+
+define cell_check_rules
+check-cells-$(1):
+	$$($(1)_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(REV)/$(CHECK_STAGE).odb) \
+	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/check_cells.tcl
+
+.PHONY: check-cells-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call cell_check_rules,$(level))))
+
+check-cells:
+	@status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory check-cells-$$level || status=1; done; exit $$status
+
+.PHONY: check-cells
+
+# Scan shift simulation in Verilator
+# SCAN_NETLIST lists the netlists of the level and of any block inside it,
+# or SCAN_DATABASE names a database to write the level's netlist from.
+# SCAN_LIST, when given, is the stitching's chain list, whose lengths and
+# inversions the chains must match. Cells come from the kit's Liberty by
+# read_liberty, with tests/asap7_gate_models.sv for what that leaves out.
+SCAN_TOP      ?= fdp_slice
+SCAN_CHAINS   ?= 4
+SCAN_OUT      ?= build/scan/$(SCAN_TOP)
+SCAN_DATABASE ?=
+SCAN_NETLIST  ?= $(if $(SCAN_DATABASE),$(SCAN_OUT)/netlist.v,build/$(SCAN_TOP)/$(REV)/final.v)
+SCAN_LIST     ?=
+SCAN_DEFINES   = -DFDP_SCAN_TOP=$(SCAN_TOP) -DFDP_SCAN_CHAINS=$(SCAN_CHAINS) $(if $(filter fdp_top,$(SCAN_TOP)),-DFDP_SCAN_PCLK)
+SCAN_MODELS    = tests/asap7_gate_models.sv build/scan/cells.v
+SCAN_MACROS    = rtl/models/fakeram7_64x256.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_64x64.sv
+LIBERTY_DIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY   = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,$(LIBERTY_DIR)/asap7sc7p5t_$(group)))
+
+build/scan/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/cells.log -p "$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+$(SCAN_OUT)/netlist.v: $(SCAN_DATABASE)
+	@mkdir -p $(@D)
+	DATABASE=$(SCAN_DATABASE) NETLIST=$@ openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/netlist.log; exit 1; }
+
+scan-shift: build/scan/cells.v $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_OUT)
+	yosys -q -p "read_verilog -lib $(SCAN_MODELS); read_verilog -sv -lib $(SCAN_MACROS); read_verilog $(SCAN_NETLIST); \
+	  hierarchy -top $(SCAN_TOP); flatten; tee -q -o $(SCAN_OUT)/flops.txt select -count t:SDF*"
+	@grep -Eq '^[0-9]+ objects' $(SCAN_OUT)/flops.txt || { echo "FAIL: scan flop count not read from $(SCAN_OUT)/flops.txt"; exit 1; }
+	@if [ -n "$(SCAN_LIST)" ]; then \
+	  awk '$$1 == "chain" { print $$2, $$3, $$6 }' $(SCAN_LIST) | sort -n | cut -d' ' -f2- > $(SCAN_OUT)/lengths.txt; fi
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module fdp_scan_tb $(SCAN_DEFINES) \
+	  --Mdir $(SCAN_OUT)/obj -j $(CHECK_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  tests/fdp_scan_tb.sv $(SCAN_MODELS) $(SCAN_MACROS) $(SCAN_NETLIST) > $(SCAN_OUT)/build.log 2>&1 \
+	  || { grep -A3 '%Error' $(SCAN_OUT)/build.log | head -20; echo "FAIL: scan shift simulation did not build"; exit 1; }
+	@echo "$(SCAN_TOP) $(SCAN_NETLIST)"
+	@status=0; timeout $(CHECK_TIMEOUT) $(SCAN_OUT)/obj/Vfdp_scan_tb +flops=$$(cut -d' ' -f1 $(SCAN_OUT)/flops.txt) \
+	  $(if $(SCAN_LIST),+lengths=$(SCAN_OUT)/lengths.txt) > $(SCAN_OUT)/run.log 2>&1 || status=$$?; \
+	grep -E '^(pass|FAIL|PASS)' $(SCAN_OUT)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(SCAN_OUT)/run.log || grep -q '^FAIL' $(SCAN_OUT)/run.log; then \
+	  echo "FAIL: scan shift simulation, exit status $$status, see $(SCAN_OUT)/run.log"; exit 1; fi
+
+.PHONY: scan-shift
+
+# Flat timing of the top with its four slices, and clock skew of one level
+# Each mode and corner is a session of its own. The netlists and parasitics
+# are those that the sign-off runs of both levels extract. FLAT_SPEF empty
+# times the netlists without parasitics, as an estimate, which fails.
+FLAT_TOP_OUT       ?= build/signoff/fdp_top-$(REV)
+FLAT_SLICE_OUT     ?= build/signoff/fdp_slice-$(REV)
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_OUT)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_OUT)/layout/final.v
+FLAT_SPEF          ?= yes
+FLAT_MODES         ?= func shift
+FLAT_CORNERS       ?= SS FF
+FLAT_OUT           ?= build/flat
+FLAT_TIMEOUT       ?= 3600
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing: $$mode at $$corner"; \
+	  env MODE=$$mode CORNER=$$corner REPORT=$(FLAT_OUT) FLOW_HOME=$(FLOW_HOME) \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	    TOP_SPEF=$(if $(FLAT_SPEF),$(FLAT_TOP_OUT)/parasitics/$$corner.spef) \
+	    SLICE_SPEF=$(if $(FLAT_SPEF),$(FLAT_SLICE_OUT)/parasitics/$$corner.spef) \
+	    timeout $(FLAT_TIMEOUT) sta -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|PASS|     )' $(FLAT_OUT)/$${mode}_$$corner.log; \
+	  grep -Eq '^(PASS|FAIL): flat timing' $(FLAT_OUT)/$${mode}_$$corner.log \
+	    || { echo "FAIL: flat timing of $$mode at $$corner did not finish, see $(FLAT_OUT)/$${mode}_$$corner.log"; status=1; }; \
+	done; done; exit $$status
+
+# SKEW_SPEF empty estimates the parasitics from placement, which fails.
+define skew_rules
+skew-$(1): SKEW_SPEF ?= $(CURDIR)/build/signoff/$(1)-$(REV)/parasitics/SS.spef
+skew-$(1):
+	$$($(1)_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(REV)/$(CHECK_STAGE).odb) \
+	  SPEF=$$(SKEW_SPEF) \
+	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/level_skew.tcl
+
+.PHONY: skew-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call skew_rules,$(level))))
+
+.PHONY: flat-timing
+
+# Every own check but the floorplan's, on the final views of both levels
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory check-cells || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=fdp_slice SCAN_CHAINS=4 SCAN_NETLIST=$(FLAT_SLICE_NETLIST) \
+	  SCAN_LIST=build/fdp_slice/$(REV)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=fdp_top SCAN_CHAINS=20 \
+	  SCAN_NETLIST="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" || status=1; \
+	$(MAKE) --no-print-directory skew-fdp_slice || status=1; \
+	$(MAKE) --no-print-directory skew-fdp_top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	exit $$status
+
+.PHONY: own-checks
