@@ -204,7 +204,10 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # (global) for CI and for the top's early stages, which must not wait for the
 # slice's routing. The file names stay the same either way.
 
-SLICE_VIEWS_FROM ?= final
+# The source is chosen when make reads this file, since the views' rules name
+# it among their prerequisites: global unless given, and final from make
+# route.
+SLICE_VIEWS_FROM ?= global
 
 $(eval $(call content_stamp,$(SLICE_VIEWS)/stamps/views,flow/views.tcl flow/libraries.tcl constraints/fdp_slice_func.sdc constraints/fdp_slice_common.sdc,$(SLICE_VIEWS_FROM)))
 
@@ -228,11 +231,11 @@ build/fdp_top/$(REV)/global.odb: $(SLICE_VIEWS)/fdp_slice_slow.lib
 # ============================================================================
 
 # Both levels through placement, with their cell counts, reports and pictures
-place: SLICE_VIEWS_FROM = global
 place: $(foreach level,$(LEVELS),build/$(level)/$(REV)/cells.txt build/$(level)/$(REV)/reports/place.txt) views
 
 # The slice routed, with its GDS, netlist, parasitics and views
-route: build/fdp_slice/$(REV)/final.gds views
+route: build/fdp_slice/$(REV)/final.gds
+	$(MAKE) --no-print-directory views SLICE_VIEWS_FROM=final
 
 # The slice through global placement, held to its constraints, macros and
 # supplies
@@ -244,7 +247,6 @@ ci-flow: build/fdp_slice/$(REV)/global.odb
 # both levels, the slice through global placement, the early sign-off of the
 # placed slice and of the synthesised top, and the floorplan targets of the
 # placed slice
-ci: SLICE_VIEWS_FROM = global
 ci: ci-flow views build/fdp_top/$(REV)/synth.v
 	signoff run signoff/fdp_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fdp_slice
 	signoff run signoff/fdp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fdp_top
