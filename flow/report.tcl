@@ -61,12 +61,6 @@ puts $summary [format "  %-28s %10.1f um2" "core area" $core_area]
 puts $summary [format "  %-28s %10.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $summary
 
-# Congestion from a trial global route, which is not kept. Ten rounds of
-# rip-up show where the overflow lies without routing the level to the end.
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
-set markers $::env(BUILD)/reports/congestion.rpt
-tee -file $report -append [list global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $markers -verbose]
-
 # Picture of the placed level, about 4,000 pixels wide
 set die [$block getDieArea]
 save_image -resolution [expr {double([$die dx]) / $units / 4000}] \
@@ -74,3 +68,10 @@ save_image -resolution [expr {double([$die dx]) / $units / 4000}] \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
   $::env(BUILD)/place.png
+
+# Congestion from a trial global route, which is not kept. Ten rounds of
+# rip-up show where the overflow lies without routing the level to the end.
+# It comes after the picture, which a failing route would otherwise lose.
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.25
+set markers $::env(BUILD)/reports/congestion.rpt
+tee -file $report -append [list global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $markers -verbose]

@@ -19,11 +19,13 @@ c4adad1    answers ORed, request fields copied, slots flagged      45,925    -28
 c326570    cfg_valid registered, stages in placer regions          45,986    GPL-0304   n/a        n/a
 1d58972    stages fixed by hand over their slices' pins            45,986    -220       -7.7       90
 1a50c1d    per-slice copies kept, master fixed at the middle       46,574    -58.9      -0.12      7
+5f84345    core reset synchroniser fixed beside the master         46,574    -61.8      -0.06      1
+6b504a6    ports closed by a copy of the core reset register       46,437    +16.4      0          0
 =========  ======================================================  ========  =========  =========  =========
 
 The cell counts are those of synthesis, against the size bar of 48,000. The
-figures of 1a50c1d are after the place stage (setup repair and legal
-placement, 79 s), the others after global placement.
+figures from 1a50c1d on are after the place stage (setup repair and legal
+placement, about a minute), the others after global placement.
 
 The link output. ``tx_ready`` had steered the egress skid register and the
 macro read address in one cycle. The output register became a pair, a head
@@ -68,10 +70,29 @@ What remained at 1a50c1d::
   -58.9  u_core_ctrl.u_core_reset_sync.stage3 -> tx_valid
   -22.6  cpl_held_long -> u_tx_pack write-queue entries (6 endpoints)
 
-The first is the core reset register at the west edge closing ``tx_valid``
-at the middle of the north edge within the 400 ps output budget. The
-synchroniser is now fixed beside the master (commit after 1a50c1d).
+The first is the core reset register closing ``tx_valid`` at the middle of
+the north edge within the 400 ps output budget. Moving the synchroniser to
+the middle (5f84345) did not help, because the register reached the port
+through the buffer tree of its fan-out to the units' synchronous resets::
 
-Not measured here: hold, skew and slews after a clock tree, and the
-congestion of the corridors, which the report stage's trial global route
-gives.
+  u_core_ctrl.u_core_reset_sync.stage3/QN                      56.5
+  _2419_/Y (AND2x2_ASAP7_75t_SL)                              117.2   reset tree
+  _2420_/Y (INVx4_ASAP7_75t_SL)                               325.6   reset tree
+  _5504_/Y (AND2x2_ASAP7_75t_R)                               585.6   port gate
+  tx_valid                                                    631.8   slack -61.8
+
+The synchroniser now keeps a second last stage, loaded from the same second
+stage, which closes the four transfer ports alone (6b504a6). The placed top
+then meets the clock with 16.4 ps to spare and no failing endpoint, and the
+bench's edge-by-edge reset checks pass unchanged.
+
+The placed top of 6b504a6 holds 112,865 standard cells (LVT 71.6%, RVT
+20.8%, SLVT 7.5%), 46,437 of them from synthesis and most of the rest
+repeaters on the 512-bit buses in the corridors, at 56.1% utilization of the
+core with the slices counted as macros. ``fdp_top_place.png`` is its picture.
+
+Not measured: hold, skew and slews after a clock tree, and the congestion of
+the corridors. The report stage's trial global route of 1a50c1d stopped with
+an internal error of the router::
+
+  [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (1106, 356) usage=65535 limit=3400

@@ -1,8 +1,8 @@
-==========================================
-Slice scan chains, clock tree and hold
-==========================================
+==============================================
+Run 08: Slice scan chains, clock tree and hold
+==============================================
 
-The placed slice of the port-buffer run was stitched into four scan chains and
+The placed slice of run 07 was stitched into four scan chains and
 given its clock tree with ``make cts-fdp_slice``. The chains
 (``flow/chains.tcl``) take four bands of 3,119 flops each from north to south,
 running east through the upper half of a band and back west through the lower

@@ -1,6 +1,6 @@
-=====================================
-Slice placement with port buffers set
-=====================================
+=============================================
+Run 07: Slice placement with port buffers set
+=============================================
 
 Run 05 left 18 output ports over the 90 ps data slew limit, because each port
 buffer stayed where global placement had put it and the wire from it to the

@@ -1,6 +1,6 @@
-===============================
-Slice global and detailed route
-===============================
+=======================================
+Run 09: Slice global and detailed route
+=======================================
 
 The slice with its clock tree was routed with ``make route-fdp_slice
 THREADS=8``: global route (``flow/global_route.tcl``), detailed route on M1 to
