@@ -47,8 +47,7 @@ foreach net [[ord::get_db_block] getNets] {
 # detailed routing.
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.16
 
-# Pin access first. Routed without it, the guides of six pins on the
-# permission macro's edge left no path for the detailed router (DRT-0255).
+# Pin access first, so that the guides start at the pins' access points
 pin_access
 tee -file $report -append [list global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(BUILD)/reports/congestion_route.rpt -verbose]

@@ -80,12 +80,59 @@ it found no path to six pins on the east edge of the permission macro
 
 The pins are 24 nm squares on M4 at x = 101.97 um, and the macro blocks M1 to
 M4 over its whole area. In each case the router's starting point lay at the
-west edge of its routing box (x = 99.75 um), over the macro, which suggests
-that the global route led these nets into the macro on a blocked layer. That
-global route had been made without the pin access step, which the first one
-had run, so the stage now runs pin access again before routing.
+west edge of its routing box (x = 99.75 um), over the macro. That global route
+had been made without the pin access step, which the first one had run, so
+the stage ran pin access again before routing.
 
 The third global route, with pin access, ended with 37 overflows (18 on M4 and
 17 on M5, all among the counters) and, on its own parasitics, a worst setup
 slack of -416.1 ps (TNS -567.8 ns) at SS and a worst hold slack of -37.6 ps
 (TNS -0.72 ns) at FF.
+
+The detailed route of the third global route stopped in the same way, at 70%
+of its first round with 31,469 markers, on one net in each of the six routing
+boxes along the macro's east edge (``table_perm[13]``, ``table_perm[35]``, the
+clock leaf ``clknet_leaf_32_clk_regs`` and three write-data nets). The cause
+is not in global routing. The M4 tracks lie at 12 nm plus multiples of 48 nm,
+and every signal pin of the permission macro and of both response data macros
+has its centre 24 nm off that grid (for example ``rd_out[0]`` at y = 70.260
+um), while the pins of the two register files lie on it::
+
+  Macro                         Orientation  y (um)   Pin offset from M4 grid
+  u_check/u_perm/u_macro        MY           70.20    24 nm
+  u_rspq/u_data_lo/u_macro      MY            1.08    24 nm
+  u_rspq/u_data_hi/u_macro      R0            1.08    24 nm
+  u_check/u_credit/u_macro      R0           84.24     0
+  u_rspq/u_header/u_macro       MY           54.00     0
+
+A row is 270 nm, 5.625 M4 pitches, so moving a macro by four rows (1.08 um)
+puts its pins on the tracks. The macro sites in ``flow/fdp_slice/plan.tcl``
+must be snapped so (the permission macro at 71.28 um and the data macros at
+2.16 um, or an equivalent check in ``flow/macro_placement.tcl``), and the
+slice rebuilt from the macro stage. That was not possible in the time left,
+so the slice has no routed database, GDS or final views yet.
+
+4 Figures
+=========
+
+The following table gives the slice's figures at each stage of this flow. The
+clock tree column is on placement estimates with M5 clock wires, the global
+route column on global-route parasitics.
+
+=====================================  ==============  ==============
+Figure                                 Clock tree      Global route
+=====================================  ==============  ==============
+Worst setup slack, SS                  -47.1 ps        -416.1 ps
+Setup TNS, SS                          -0.72 ns        -567.8 ns
+Worst hold slack, FF                   +5.4 ps         -37.6 ps
+Hold TNS, FF                           0               -0.72 ns
+Max-transition misses (pins)           174             1,124
+Worst data slew                        240 ps          438 ps
+Overflow                               n/a             37
+Detailed-route markers                 n/a             31,469 at 70% of round 0
+Cells                                  63,532          63,867
+Utilization                            57.3%           57.5%
+=====================================  ==============  ==============
+
+The slews and the setup slack at global route come from the per-source
+counters, whose nets detour through the congested corner on M2 to M4.
