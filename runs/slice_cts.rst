@@ -24,7 +24,8 @@ with a 10 ps margin.
 1 Hold repair
 =============
 
-The first attempt repaired hold with the platform's cells, which bar every
+The first attempt, on the placement of run 05, repaired hold with the
+platform's cells, which bar every
 ``*xp*`` cell and with it the HB delay cells. Hold repair stopped with an
 error after 12,315 BUFx2::
 
@@ -47,8 +48,9 @@ within each half band, each group column by column, which lengthens the chain
 wiring from about 13 mm to 44 mm. The third attempt ran the chain and clock
 tree stages with 4 threads; every other stage of the slice runs with 8.
 
-The following table gives the figures of the three attempts, with the register
-clock latencies taken at each register's active edge.
+The following table gives the figures of the three attempts. Hold cells are
+counted in the database by name, since the repair's own message counts
+fewer (2,193 and 321 for the last two).
 
 =========================================  ==============  ==============  ==============
 Figure                                     Buffers only    HB cells        Chains by gate
