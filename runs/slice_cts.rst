@@ -25,9 +25,8 @@ with a 10 ps margin.
 =============
 
 The first attempt, on the placement of run 05, repaired hold with the
-platform's cells, which bar every
-``*xp*`` cell and with it the HB delay cells. Hold repair stopped with an
-error after 12,315 BUFx2::
+platform's cells, which bar every ``*xp*`` cell and with it the HB delay
+cells. Hold repair stopped with an error after 12,315 BUFx2::
 
   [INFO RSZ-0046] Found 9672 endpoints with hold violations.
   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
