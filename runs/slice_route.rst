@@ -105,12 +105,21 @@ um), while the pins of the two register files lie on it::
   u_check/u_credit/u_macro      R0           84.24     0
   u_rspq/u_header/u_macro       MY           54.00     0
 
-A row is 270 nm, 5.625 M4 pitches, so moving a macro by four rows (1.08 um)
-puts its pins on the tracks. The macro sites in ``flow/fdp_slice/plan.tcl``
-must be snapped so (the permission macro at 71.28 um and the data macros at
-2.16 um, or an equivalent check in ``flow/macro_placement.tcl``), and the
-slice rebuilt from the macro stage. That was not possible in the time left,
-so the slice has no routed database, GDS or final views yet.
+To test this, a copy of the globally routed database was taken outside the
+flow, the three macros were moved up by 24 nm onto the grid, and the detailed
+router was run for its first round alone. It routed every net of the round
+without DRT-0255 (22,471 markers at 70% against 31,469 before) and ended the
+round with 45,640 markers and 701 mm of wire on M2 to M6, nothing on M7::
+
+  [INFO DRT-0199]   Number of violations = 45640.
+  Total wire length = 701252 um.
+
+A row is 270 nm, 5.625 M4 pitches, so a macro placed on a row can put its
+pins on the tracks only every fourth row (1.08 um), or by an offset of its own
+off the rows. ``flow/macro_placement.tcl`` must place each macro so that its
+signal pins' centres lie on the M4 tracks, and the slice must be rebuilt from
+the macro stage. That was not possible in the time left, so the slice has no
+routed database, GDS or final views yet.
 
 4 Figures
 =========
