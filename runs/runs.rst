@@ -18,18 +18,20 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 05   ``fdp_slice``, routability          placement    +5.3        0          n/a     1         n/a    55,940 cells, 52.8%
 06   ``fdp_top``, register stages        placement    +16.4       0          n/a     n/a       n/a    112,865 cells, 56.1%
 07   ``fdp_slice``, port buffers         placement    +5.3        0          n/a     9         n/a    56,247 cells, 52.9%
-08   ``fdp_slice``, chains and tree      clock tree   -47.1       n/a        +5.4    n/a       n/a    63,532 cells, 57.3%
-09   ``fdp_slice``, routing              global rt.   -431.5      -767.5     -52.1   43        n/a    stopped in detailed rt.
+08   ``fdp_slice``, chains and tree      clock tree   -47.1       -0.72      +5.4    n/a       n/a    63,532 cells, 57.3%
+09   ``fdp_slice``, routing              global rt.   -416.1      -567.8     -37.6   37        31,469  63,867 cells, 57.5%
+10   ``fdp_slice``, early sign-off       global rt.   n/a         n/a        n/a     n/a       n/a    5 checks pass
 ===  ==================================  ===========  ==========  =========  ======  ========  =====  ======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``03_slice_placement.rst``, ``04_top_global_placement.rst``,
 ``05_slice_routability.rst``, ``06_top_register_stages.rst``,
 ``07_slice_port_buffers.rst``, ``08_slice_clock_tree.rst``,
-``09_slice_route.rst``.
+``09_slice_route.rst``, ``10_slice_early_signoff.rst``.
 
 From run 08 on, the clock is propagated and hold is the worst hold slack at
-FF; run 09's figures are on global-route parasitics. Run 06's
+FF; run 09's figures are on global-route parasitics, and its DRC count is the
+detailed router's open markers when it stopped at 70% of its first round. Run 06's
 cell count is after placement and repair, with the repeaters of the corridors;
 its synthesis gave 46,437 cells. Its overflow is not known, because the trial
 global route stops with an internal error of the router (GRT-0229, a vertical

@@ -1,11 +1,11 @@
-=======================
-Slice sign-off, partial
-=======================
+===============================================
+Run 10: Slice early sign-off after global route
+===============================================
 
 The full sign-off run of the slice (``signoff run signoff/fdp_slice.toml``)
-was not made, because the slice has no routed database or GDS yet (see the
-record of the slice's routing). The early run was made on the database after
-the scan chains, the clock tree and global routing::
+was not made, because the slice has no routed database or GDS yet (run 09).
+The early run was made on the database after the scan chains, the clock tree
+and global routing::
 
   signoff run signoff/fdp_slice.toml --early build/fdp_slice/a0/global_route.odb
 

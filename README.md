@@ -34,9 +34,9 @@ Targets against measured results:
 | One slice alone | stated | 766 requests, 281 read completions per 1,000 cycles | bench run `one_slice` |
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; coverage passes at both levels | `signoff run --only bench,coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 17, slice 27 and 17 | `signoff run --only mutants` |
-| Core clock, slice | 1.0 GHz at SS with OCV | +5.3 ps after placement (ideal clock, TNS 0); -47 ps after the clock tree; -431 ps at global route | runs 07, 08, 09 (open) |
+| Core clock, slice | 1.0 GHz at SS with OCV | +5.3 ps after placement (ideal clock, TNS 0); -47.1 ps after the clock tree; -416.1 ps, TNS -567.8 ns at global route | runs 07, 08, 09 (open) |
 | Core clock, top | 1.0 GHz at SS with OCV | +16.4 ps after placement (ideal clock, TNS 0) | run 06 |
-| Hold at FF | met with 5 ps uncertainty | slice +5.4 ps after its clock tree; -52 ps at global route | runs 08, 09 (open) |
+| Hold at FF | met with 5 ps uncertainty | slice +5.4 ps after its clock tree; -37.6 ps at global route | runs 08, 09 (open) |
 | Skew 100 ps, clock slew 60 ps | met | not measured across the hierarchy (no top clock tree) | open |
 | Max transition on data nets | 90 ps | slice 0 misses after placement | run 07 |
 | Slice utilization | 54% | 52.9% placed, 57.3% after the clock tree | runs 07, 08 |
@@ -63,18 +63,19 @@ project's own checks exist (`make own-checks`): the four-state reset
 simulation passes on the RTL, and the scan shift simulation passes on the
 slice's stitched netlist (`runs/own_checks.rst`).
 
-Open: the slice's timing after its clock tree (-47 ps) and at global route
-(-431 ps, TNS -768 ns), which comes from the per-source counters'
-release path through their congested corner and needs a register on the
-release at the counters; its detailed route, which stops at the permission
-macro's pins, whose placement leaves them half an M4 pitch off the track
-grid (run 09); the slice's GDS and final views; the top's scan stitching,
-clock tree and routing, whose trial global route stops with an internal
-router error (GRT-0229, run 06); flat timing and skew across the hierarchy;
-the full `signoff run` at both levels and `signoff/pending`; RTL freeze; and
-the a1 ECO. The cell counts are about twice the plan's estimates, because the
-512-bit buses are registered at every boundary (runs 01 and 06); the outline
-was enlarged to suit while keeping the strip near 5:1.
+Open: the slice's timing after its clock tree (-47.1 ps, ingress enables
+straight from ports into clock gates) and at global route (-416.1 ps, TNS
+-567.8 ns), which comes from the per-source counters' release path through
+their congested corner and needs a register on the release at the counters;
+its detailed route, which stops at the permission macro's pins, because the
+macro placement leaves the pins of three macros 24 nm off the M4 track grid
+(run 09); the slice's GDS and final views; the top's scan stitching, clock
+tree and routing, whose trial global route stops with an internal router error
+(GRT-0229, run 06); flat timing and skew across the hierarchy; the full
+`signoff run` at both levels and `signoff/pending`; RTL freeze; and the a1
+ECO. The cell counts are about twice the plan's estimates, because the 512-bit
+buses are registered at every boundary (runs 01 and 06); the outline was
+enlarged to suit while keeping the strip near 5:1.
 
 ## Tools
 
