@@ -45,7 +45,8 @@ reset of ``mreq_write`` in ``fdp_mem_arb`` removed
 ===========
 
 ``scripts/check_cells.tcl`` was run on the databases below. Only the slice
-flow's ``cts.odb`` has been through hold repair (with a 10 ps margin).
+flow's ``cts.odb`` and ``global_route.odb`` have been through hold repair
+(with a 10 ps margin).
 
 =====================================================  ===========  =======  ==============  ===================
 Database                                               Std. cells   SLVT     Hold buffers    All buffers (area)
@@ -53,6 +54,7 @@ Database                                               Std. cells   SLVT     Hol
 ``fdp_slice`` placed, run 05 (``place.odb``)           55,940       15.4%    0               14.6%
 ``fdp_top`` after global placement, run 04             106,645      6.2%     0               49.0%
 ``fdp_slice`` after clock tree, hold repair             63,532       14.5%    3.25%           24.2%
+``fdp_slice`` after global routing                     63,867       14.5%    3.49%           24.5%
 Slice trial hold repair, 120 ps margin at FF           73,731       11.7%    17.1% (FAIL)    29.2%
 Same, every second LVT and RVT cell made SLVT          73,731       55.9%    17.1% (FAIL)    29.2%
 =====================================================  ===========  =======  ==============  ===================
@@ -95,7 +97,8 @@ the 12,732 cycles that the slice needs and far too slow for the top, so the
 check runs in Verilator. Its C++ took 14.5 minutes to compile at ``-O1`` and
 27 seconds at ``-O0``, and the whole check takes under two minutes at
 ``-O0``. The check also passed on the slice's ``cts.odb``, with its clock
-tree, and on the chains as the slice flow stitched them again later.
+tree, on its ``global_route.odb``, and on the chains as the slice flow
+stitched them again later.
 
 4. Clock skew and flat timing
 =============================
@@ -109,6 +112,9 @@ flow's ``cts.odb``) at SS, with parasitics estimated from placement::
     pass clk skew on the worst setup paths, at most 100 ps        78.5 ps over 5000 paths, u_check/u_credit/u_macro to u_cfg.cfg_err$_SDFF_PN0_
     pass clk skew on the worst hold paths, at most 100 ps         38.8 ps over 5000 paths, ...
     FAIL: fdp_slice clock skew at SS (estimate without extraction), 1 targets missed
+
+On the slice flow's ``global_route.odb``, with the same estimate, the
+spread was 81.7 ps and the path skews 77.2 ps (setup) and 39.2 ps (hold).
 
 A first version took the path skew from ``report_clock_skew``, which gave
 254.8 ps for setup. Its worst case was a clock-gating check, from
