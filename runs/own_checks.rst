@@ -100,6 +100,11 @@ check runs in Verilator. Its C++ took 14.5 minutes to compile at ``-O1`` and
 tree, on its ``global_route.odb``, and on the chains as the slice flow
 stitched them again later.
 
+A 20-chain scan shift of the top after global placement with the stitched
+slices passed for the 16 slice chains (3,119 flops each, inverted) and failed
+for the top's own chains 16 to 19, which are not stitched yet (49,904 of
+62,588 scan flops on chains).
+
 4. Clock skew and flat timing
 =============================
 
@@ -109,8 +114,8 @@ flow's ``cts.odb``) at SS, with parasitics estimated from placement::
     FAIL extracted parasitics read                                none, estimated from placement
     pass clk arrival spread at fdp_slice flops, at most 100 ps    82.3 ps over 12476 flops (0 unread), 345.2 ... to 427.5 ...
          clk arrival at macro clock pins, for reference           414.8 to 445.6 ps
-    pass clk skew on the worst setup paths, at most 100 ps        78.5 ps over 5000 paths, u_check/u_credit/u_macro to u_cfg.cfg_err$_SDFF_PN0_
-    pass clk skew on the worst hold paths, at most 100 ps         38.8 ps over 5000 paths, ...
+    pass clk skew on the worst setup paths, at most 100 ps        78.5 ps over 5000 paths (0 unread), u_check/u_credit/u_macro to ...
+    pass clk skew on the worst hold paths, at most 100 ps         38.8 ps over 5000 paths (0 unread), ...
     FAIL: fdp_slice clock skew at SS (estimate without extraction), 1 targets missed
 
 On the slice flow's ``global_route.odb``, with the same estimate, the
@@ -178,11 +183,6 @@ SPEF in OpenROAD and gave the same figures as the estimate above (82.3 ps).
 A first version of the flat script read the SPEF before the constraints
 only. The constraints set the port loads, which are timed wrongly until the
 SPEF is read again, so it is now read a second time after them.
-
-A 20-chain scan shift of the top after global placement with the stitched
-slices passed for the 16 slice chains (3,119 flops each, inverted) and failed
-for the top's own chains 16 to 19, which are not stitched yet (49,904 of
-62,588 scan flops on chains).
 
 5. Not checked
 ==============
