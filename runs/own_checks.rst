@@ -45,7 +45,8 @@ reset of ``mreq_write`` in ``fdp_mem_arb`` removed
 ===========
 
 ``scripts/check_cells.tcl`` was run on the databases below. Only the slice
-flow's ``cts.odb`` has been through hold repair (with a 10 ps margin).
+flow's ``cts.odb`` and ``global_route.odb`` have been through hold repair
+(with a 10 ps margin).
 
 =====================================================  ===========  =======  ==============  ===================
 Database                                               Std. cells   SLVT     Hold buffers    All buffers (area)
@@ -53,6 +54,7 @@ Database                                               Std. cells   SLVT     Hol
 ``fdp_slice`` placed, run 05 (``place.odb``)           55,940       15.4%    0               14.6%
 ``fdp_top`` after global placement, run 04             106,645      6.2%     0               49.0%
 ``fdp_slice`` after clock tree, hold repair             63,532       14.5%    3.25%           24.2%
+``fdp_slice`` after global routing                     63,867       14.5%    3.49%           24.5%
 Slice trial hold repair, 120 ps margin at FF           73,731       11.7%    17.1% (FAIL)    29.2%
 Same, every second LVT and RVT cell made SLVT          73,731       55.9%    17.1% (FAIL)    29.2%
 =====================================================  ===========  =======  ==============  ===================
@@ -95,7 +97,13 @@ the 12,732 cycles that the slice needs and far too slow for the top, so the
 check runs in Verilator. Its C++ took 14.5 minutes to compile at ``-O1`` and
 27 seconds at ``-O0``, and the whole check takes under two minutes at
 ``-O0``. The check also passed on the slice's ``cts.odb``, with its clock
-tree, and on the chains as the slice flow stitched them again later.
+tree, on its ``global_route.odb``, and on the chains as the slice flow
+stitched them again later.
+
+A 20-chain scan shift of the top after global placement with the stitched
+slices passed for the 16 slice chains (3,119 flops each, inverted) and failed
+for the top's own chains 16 to 19, which are not stitched yet (49,904 of
+62,588 scan flops on chains).
 
 4. Clock skew and flat timing
 =============================
@@ -106,9 +114,12 @@ flow's ``cts.odb``) at SS, with parasitics estimated from placement::
     FAIL extracted parasitics read                                none, estimated from placement
     pass clk arrival spread at fdp_slice flops, at most 100 ps    82.3 ps over 12476 flops (0 unread), 345.2 ... to 427.5 ...
          clk arrival at macro clock pins, for reference           414.8 to 445.6 ps
-    pass clk skew on the worst setup paths, at most 100 ps        78.5 ps over 5000 paths, u_check/u_credit/u_macro to u_cfg.cfg_err$_SDFF_PN0_
-    pass clk skew on the worst hold paths, at most 100 ps         38.8 ps over 5000 paths, ...
+    pass clk skew on the worst setup paths, at most 100 ps        78.5 ps over 5000 paths (0 unread), u_check/u_credit/u_macro to ...
+    pass clk skew on the worst hold paths, at most 100 ps         38.8 ps over 5000 paths (0 unread), ...
     FAIL: fdp_slice clock skew at SS (estimate without extraction), 1 targets missed
+
+On the slice flow's ``global_route.odb``, with the same estimate, the
+spread was 81.7 ps and the path skews 77.2 ps (setup) and 39.2 ps (hold).
 
 A first version took the path skew from ``report_clock_skew``, which gave
 254.8 ps for setup. Its worst case was a clock-gating check, from
@@ -172,11 +183,6 @@ SPEF in OpenROAD and gave the same figures as the estimate above (82.3 ps).
 A first version of the flat script read the SPEF before the constraints
 only. The constraints set the port loads, which are timed wrongly until the
 SPEF is read again, so it is now read a second time after them.
-
-A 20-chain scan shift of the top after global placement with the stitched
-slices passed for the 16 slice chains (3,119 flops each, inverted) and failed
-for the top's own chains 16 to 19, which are not stitched yet (49,904 of
-62,588 scan flops on chains).
 
 5. Not checked
 ==============
