@@ -66,7 +66,8 @@ The findings of the first review are listed below.
        slice drives its bus only when granted, and the top keeps one bus
        register and a short queue before ``mreq_``. Repeaters are estimated
        apart.
-     - Runs 01, 03 and 04 in ``runs/``: cell count by unit at each level
+     - Runs 01, 03, 04 and 06 in ``runs/``: cell count by unit at each
+       level, and the top's repeaters after placement (run 06)
    * - R5
      - West of the centre the north corridor carried about 2,010 wires
        against about 2,057 usable tracks in 44 um, and the south corridor was
@@ -75,8 +76,9 @@ The findings of the first review are listed below.
      - Only a granted slice drives its request or completion bus. The two
        slices of a side are ORed bit by bit and one bus a side continues. The
        corridors grow to 48 um.
-     - Run 04 in ``runs/`` places the corridors; their global-route
-       overflow is not yet measured
+     - Runs 04 and 06 in ``runs/`` place the corridors; their global-route
+       overflow is not yet measured, because the trial global route stops
+       with an internal router error (run 06)
    * - R6
      - The two single-port data macros of a slice give 512 bits a cycle, and a
        read completion needs a write and a read of 512 bits, so one slice

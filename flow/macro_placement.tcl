@@ -25,10 +25,30 @@ proc place_macro_at {pattern master x y orientation pin_side halo strip} {
   set x [expr {round($x / 0.054) * 0.054}]
   set y [expr {round($y / 0.27) * 0.27}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+  # Pins on the M4 tracks
+  # The SRAMs' signal pins lie on M4, and on a row boundary those of some
+  # masters fall half a track pitch between the tracks, where the detailed
+  # router finds no access to them (DRT-0255). The macro is raised by the
+  # smallest step that puts its pins' centres on the tracks.
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set grid  [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set raise [expr {($track_origin - $centre) % $track_pitch}]
+      if {$raise != 0} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation [[$inst getBBox] xMin] [expr {[[$inst getBBox] yMin] + $raise}]
+      }
+      break
+    }
+  }
   $inst setPlacementStatus FIRM
 
   set box [$inst getBBox]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
   set left   [expr {double([$box xMin]) / $units}]
   set bottom [expr {double([$box yMin]) / $units}]
   set right  [expr {double([$box xMax]) / $units}]
