@@ -114,7 +114,9 @@ of 30 mutants and 13 of 20 control-logic mutants. The runs were then extended
 exact APB reset edges, counter floods, and at the end of every run a sweep of
 the 256 sources of slice 0 that checks their per-source counters). At commit
 0a1652c the top level catches 29 of 30 and 17 of 20, and the slice 27 of 30 and
-17 of 20. Coverage passes at both levels.
+17 of 20, and the same figures came again at commit 1b780f8, after the top's
+register stages, in a run of the landing checks. Coverage passes at both
+levels.
 
 The survivors left are listed below with the reason no short test reaches them.
 

@@ -14,16 +14,16 @@ SRAMs. The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the model checks, the
-constraints and the flow through placement exist at full size, and both
+The design is **not signed off**. The RTL, the testbench, the model checks,
+the constraints and the flow through placement exist at full size, and both
 levels are placed within the clock period. The slice has scan chains, a clock
 tree and a global route from committed scripts; its detailed route, GDS, the
 full sign-off runs, the top's clock tree and routing, and the a1 ECO do not
-exist yet. Bench and mutant figures come from commit 6b504a6 (`make ci`
-steps run by hand on it). The top's placement figures come from `make place`
-stages at 6b504a6 (run 06), the slice's from run 07 (a84e65a) and its clock
-tree and routes from runs 08 and 09. `runs/runs.rst` lists every run with its
-record.
+exist yet. Bench and mutant figures come from a run of `.ci/run` on a fresh
+clone of commit 1b780f8, which passed in 42 minutes. The top's placement
+figures come from `make place` stages at 6b504a6 (run 06), the slice's from
+run 07 (a84e65a) and its clock tree and routes from runs 08 and 09.
+`runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
 
@@ -67,15 +67,16 @@ Open: the slice's timing after its clock tree (-47.1 ps, ingress enables
 straight from ports into clock gates) and at global route (-416.1 ps, TNS
 -567.8 ns), which comes from the per-source counters' release path through
 their congested corner and needs a register on the release at the counters;
-its detailed route, which stops at the permission macro's pins, because the
-macro placement leaves the pins of three macros 24 nm off the M4 track grid
-(run 09); the slice's GDS and final views; the top's scan stitching, clock
-tree and routing, whose trial global route stops with an internal router error
-(GRT-0229, run 06); flat timing and skew across the hierarchy; the full
-`signoff run` at both levels and `signoff/pending`; RTL freeze; and the a1
-ECO. The cell counts are about twice the plan's estimates, because the 512-bit
-buses are registered at every boundary (runs 01 and 06); the outline was
-enlarged to suit while keeping the strip near 5:1.
+its detailed route, which stopped at the permission macro's pins because the
+pins of three macros lay 24 nm off the M4 track grid (run 09; the macro
+placement now raises each SRAM onto the tracks, and the slice has not been
+rebuilt with it); the slice's GDS and final views; the top's scan stitching,
+clock tree and routing, whose trial global route stopped with an internal
+router error (GRT-0229, run 06); flat timing and skew across the hierarchy;
+the full `signoff run` at both levels and `signoff/pending`; RTL freeze; and
+the a1 ECO. The cell counts are about twice the plan's estimates, because the
+512-bit buses are registered at every boundary (runs 01 and 06); the outline
+was enlarged to suit while keeping the strip near 5:1.
 
 ## Tools
 
