@@ -76,9 +76,9 @@ The findings of the first review are listed below.
      - Only a granted slice drives its request or completion bus. The two
        slices of a side are ORed bit by bit and one bus a side continues. The
        corridors grow to 48 um.
-     - Runs 04 and 06 in ``runs/`` place the corridors; their global-route
-       overflow is not yet measured, because the trial global route stops
-       with an internal router error (run 06)
+     - Runs 04 and 06 in ``runs/`` place the corridors. The trial global
+       route of run 06 leaves 163,084 overflows in the north corridor and the
+       centre, so the finding is still open
    * - R6
      - The two single-port data macros of a slice give 512 bits a cycle, and a
        read completion needs a write and a read of 512 bits, so one slice

@@ -91,8 +91,30 @@ The placed top of 6b504a6 holds 112,865 standard cells (LVT 71.6%, RVT
 repeaters on the 512-bit buses in the corridors, at 56.1% utilization of the
 core with the slices counted as macros. ``fdp_top_place.png`` is its picture.
 
-Not measured: hold, skew and slews after a clock tree, and the congestion of
-the corridors. The report stage's trial global route of 1a50c1d stopped with
-an internal error of the router::
+Not measured: hold, skew and slews after a clock tree.
+
+Congestion. The report stage's trial global route of 1a50c1d stopped with an
+internal error of the router::
 
   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (1106, 356) usage=65535 limit=3400
+
+On the placed top of 6b504a6 the same trial route (25% layer reserve, ten
+rounds of rip-up, ``flow/report.tcl``) finished in 66 minutes, far from
+routable::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2             3120923       1595651           51.13%            10 /  1 / 73212
+  M3             3723852       1567644           42.10%             1 /  9 / 17893
+  M4             3068555       1683545           54.86%            10 /  1 / 39884
+  M5             2873726       1096638           38.16%             1 /  7 / 8616
+  M6             2192116        948543           43.27%             6 /  1 / 20711
+  M7             1966736        461834           23.48%             1 /  5 / 2768
+  Total         16945908       7353855           43.40%            29 / 24 / 163084
+
+The 20,000 congestion markers that the router lists lie between x = 300 and
+800 um, in the north corridor and over the inner ends of S1 and S2 and the
+centre region, where the ingress, completion and request buses of all four
+slices meet the unpacking and packing logic. Over the slices only M7 is open
+to the top, since the slice's abstract closes M1 to M6. The corridors and the
+centre region need more routing room, or the buses fewer wires there, before
+the top can be routed (design review R5).

@@ -16,7 +16,7 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 03   ``fdp_slice``, 8 queues             placement    +14.8       0          n/a     4,908     n/a    53,875 cells, 52.6%
 04   ``fdp_top`` with four slices        global pl.   -598        -33.2      n/a     n/a       n/a    44,415 cells, 52.3%
 05   ``fdp_slice``, routability          placement    +5.3        0          n/a     1         n/a    55,940 cells, 52.8%
-06   ``fdp_top``, register stages        placement    +16.4       0          n/a     n/a       n/a    112,865 cells, 56.1%
+06   ``fdp_top``, register stages        placement    +16.4       0          n/a     163,084   n/a    112,865 cells, 56.1%
 07   ``fdp_slice``, port buffers         placement    +5.3        0          n/a     9         n/a    56,247 cells, 52.9%
 08   ``fdp_slice``, chains and tree      clock tree   -47.1       -0.72      +5.4    n/a       n/a    63,532 cells, 57.3%
 09   ``fdp_slice``, routing              global rt.   -416.1      -567.8     -37.6   37        31,469  63,867 cells, 57.5%
@@ -33,9 +33,9 @@ From run 08 on, the clock is propagated and hold is the worst hold slack at
 FF; run 09's figures are on global-route parasitics, and its DRC count is the
 detailed router's open markers when it stopped at 70% of its first round. Run 06's
 cell count is after placement and repair, with the repeaters of the corridors;
-its synthesis gave 46,437 cells. Its overflow is not known, because the trial
-global route stops with an internal error of the router (GRT-0229, a vertical
-edge usage of 65,535 against a limit of 3,400).
+its synthesis gave 46,437 cells. Its overflow is that of the trial global route
+after ten rounds of rip-up, which an earlier placement (1a50c1d) had stopped
+with an internal router error (GRT-0229).
 
 The results of the project's own checks on these and later views (four-state
 simulation, cell mix, scan shift, clock skew and flat timing) are recorded in

@@ -70,13 +70,14 @@ their congested corner and needs a register on the release at the counters;
 its detailed route, which stopped at the permission macro's pins because the
 pins of three macros lay 24 nm off the M4 track grid (run 09; the macro
 placement now raises each SRAM onto the tracks, and the slice has not been
-rebuilt with it); the slice's GDS and final views; the top's scan stitching,
-clock tree and routing, whose trial global route stopped with an internal
-router error (GRT-0229, run 06); flat timing and skew across the hierarchy;
-the full `signoff run` at both levels and `signoff/pending`; RTL freeze; and
-the a1 ECO. The cell counts are about twice the plan's estimates, because the
-512-bit buses are registered at every boundary (runs 01 and 06); the outline
-was enlarged to suit while keeping the strip near 5:1.
+rebuilt with it); the slice's GDS and final views; the top's congestion, since
+its trial global route leaves 163,084 overflows in the north corridor and the
+centre (run 06), and its scan stitching, clock tree and routing; flat timing
+and skew across the hierarchy; the full `signoff run` at both levels and
+`signoff/pending`; RTL freeze; and the a1 ECO. The cell counts are about twice
+the plan's estimates, because the 512-bit buses are registered at every
+boundary (runs 01 and 06); the outline was enlarged to suit while keeping the
+strip near 5:1.
 
 ## Tools
 
