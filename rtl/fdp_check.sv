@@ -48,6 +48,7 @@ module fdp_check
   input  logic [5:0]   region_shift,
   input  logic [6:0]   pool_size,
   output logic         ready,
+  output logic         ready_port,
 
   // Table access from the configuration port
   input  logic         access_request,
@@ -81,6 +82,17 @@ module fdp_check
       if (clear_index == 8'hFF) begin
         ready <= 1'b1;
       end
+    end
+  end
+
+  // The port's copy is placed beside the cfg_ pins, away from the check's
+  // own loads, so synthesis must not merge it with the register above.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_port <= 1'b0;
+    end else if (!ready && clear_index == 8'hFF) begin
+      ready_port <= 1'b1;
     end
   end
 
@@ -171,8 +183,6 @@ module fdp_check
   );
 
   // Released and pool-held counters
-  logic [4:0] outcome_pool_held;
-
   fdp_source_counters u_counters (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -182,7 +192,6 @@ module fdp_check
     .release_pool     (release_pool),
     .charge_valid     (outcome_pool),
     .charge_index     (outcome_srcid[9:2]),
-    .charge_pool_held (outcome_pool_held),
     .read_index       (issue_index),
     .read_released    (issue_released),
     .read_pool_held   (issue_pool_held)
@@ -258,7 +267,6 @@ module fdp_check
   logic        credit_ok;
   logic        permitted;
   logic        charge;
-  logic        stage_return;
 
   always_comb begin
     case (s2_index[1:0])
@@ -290,10 +298,6 @@ module fdp_check
 
   assign permitted = table_perm[s2_perm_bit] && !s2_alias;
   assign charge    = s2_request && !s2_unmapped && credit_ok;
-
-  // Pool-held count after a pool charge, less a pool release of the same
-  // source in this cycle, which lands before the charge is written
-  assign stage_return = release_valid && release_pool && (release_index == s2_index);
 
   // Table values for the configuration port
   assign table_resv      = resv;
@@ -366,7 +370,6 @@ module fdp_check
 
   always_ff @(posedge outcome_clk) begin
     outcome_count     <= charged + 6'd1;
-    outcome_pool_held <= pool_held + 5'd1 - 5'(stage_return);
     if (s2_unmapped) begin
       outcome_status <= ST_UNMAPPED;
     end else if (!credit_ok) begin

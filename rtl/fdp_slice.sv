@@ -121,6 +121,7 @@ module fdp_slice
   // --------------------------------------------------------------------------
   logic [5:0]  region_shift;
   logic [6:0]  pool_size;
+  logic        check_ready;
   logic        access_request;
   logic        access_perm;
   logic        access_perm_write;
@@ -152,7 +153,7 @@ module fdp_slice
     .cfg_region_shift    (cfg_region_shift),
     .region_shift        (region_shift),
     .pool_size           (pool_size),
-    .ready               (cfg_ready),
+    .ready               (check_ready),
     .access_request      (access_request),
     .access_perm         (access_perm),
     .access_perm_write   (access_perm_write),
@@ -222,7 +223,8 @@ module fdp_slice
     .release_pool        (release_pool),
     .region_shift        (region_shift),
     .pool_size           (pool_size),
-    .ready               (cfg_ready),
+    .ready               (check_ready),
+    .ready_port          (cfg_ready),
     .access_request      (access_request),
     .access_perm         (access_perm),
     .access_perm_write   (access_perm_write),

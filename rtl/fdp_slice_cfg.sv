@@ -48,7 +48,8 @@ module fdp_slice_cfg
   logic        request_clk;
   logic        request_write;
   logic [1:0]  request_sel;
-  logic [8:0]  request_index;
+  logic        request_high;
+  logic [7:0]  request_index;
   logic [31:0] request_wdata;
 
   fdp_clock_gate u_request_gate (
@@ -61,7 +62,8 @@ module fdp_slice_cfg
   always_ff @(posedge request_clk) begin
     request_write <= cfg_write;
     request_sel   <= cfg_sel;
-    request_index <= cfg_index;
+    request_high  <= cfg_index[0];
+    request_index <= (cfg_sel == CFG_PERM) ? cfg_index[8:1] : cfg_index[7:0];
     request_wdata <= cfg_wdata;
   end
 
@@ -106,14 +108,14 @@ module fdp_slice_cfg
   assign select_pool   = (request_sel == CFG_POOL);
   assign select_perm   = (request_sel == CFG_PERM);
   assign select_credit = (request_sel == CFG_CREDIT);
-  assign perm_high     = request_index[0];
+  assign perm_high     = request_high;
 
   // A write of the low half only loads the staging register
   assign access_request    = pending;
   assign access_perm       = select_perm && (perm_high || !request_write);
   assign access_perm_write = select_perm && perm_high && request_write;
   assign access_credit     = select_credit;
-  assign access_index      = select_perm ? request_index[8:1] : request_index[7:0];
+  assign access_index      = request_index;
   assign access_perm_data  = {request_wdata, staging};
   assign access_resv       = request_wdata[3:0];
   assign access_cap        = request_wdata[12:8];

@@ -8,6 +8,11 @@
 // stage reads it two cycles later. This is safe only because a returned credit
 // passes the top's input and launch registers, so the next request into that
 // entry arrives three cycles after the credit pulse at the earliest.
+//
+// The entry at the write pointer loads in every cycle in which it holds
+// nothing that is still read, whether or not ing_valid is set, so that the
+// clock gates' enables come from registers and not from the port. The credits
+// ensure that a request never arrives while its entry is held.
 module fdp_slice_in
   import fdp_pkg::*;
 (
@@ -71,6 +76,22 @@ module fdp_slice_in
     end
   end
 
+  // Entry whose write data is read in this cycle
+  logic       popped;
+  logic [1:0] popped_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= head_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    popped_entry <= read_pointer;
+  end
+
   // Entry registers
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic header_load;
@@ -78,8 +99,8 @@ module fdp_slice_in
     logic header_clk;
     logic data_clk;
 
-    assign header_load = ing_valid && (write_pointer == 2'(i));
-    assign data_load   = header_load && ing_write;
+    assign header_load = (write_pointer == 2'(i)) && !count[2];
+    assign data_load   = header_load && !(popped && popped_entry == 2'(i));
 
     fdp_clock_gate u_header_gate (
       .clk         (clk),

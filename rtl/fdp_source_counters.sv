@@ -1,10 +1,10 @@
 // ----------------------------------------------------------------------------
 // fdp_source_counters.sv : per-source release and pool-held counters
 // ----------------------------------------------------------------------------
-// The counters are built as a register file of flops. The new value of a
-// counter is computed once and broadcast, and only the clock gate of the
-// source being written opens, so a source costs its flops, two clock gates and
-// a 5-bit select. Reset opens every gate with a broadcast value of 0.
+// Each source's counters count by themselves, so a release or a pool charge
+// only opens that source's clock gates. The release index therefore reaches
+// no more than a decoder, and the only 256-way select is the read for the
+// check.
 module fdp_source_counters
   import fdp_pkg::*;
 (
@@ -17,10 +17,9 @@ module fdp_source_counters
   input  logic [7:0] release_index,
   input  logic       release_pool,
 
-  // Pool charge, with the count after it but before a release in this cycle
+  // Pool charge
   input  logic       charge_valid,
   input  logic [7:0] charge_index,
-  input  logic [4:0] charge_pool_held,
 
   // One source as it stands after the coming edge
   input  logic [7:0] read_index,
@@ -52,37 +51,12 @@ module fdp_source_counters
   end
 
   // --------------------------------------------------------------------------
-  // New values
-  // --------------------------------------------------------------------------
-  logic [5:0] released_now;
-  logic [4:0] pool_held_now;
-  logic       charge_return;
-  logic [5:0] released_next;
-  logic [4:0] return_next;
-  logic [4:0] charge_next;
-
-  // Released source, read through a one-hot select
-  always_comb begin
-    released_now  = '0;
-    pool_held_now = '0;
-    for (int i = 0; i < FDP_SOURCES; i++) begin
-      released_now  = released_now | (released[i] & {6{release_hit[i]}});
-      pool_held_now = pool_held_now | (pool_held[i] & {5{release_hit[i]}});
-    end
-  end
-
-  // A pool release of the charged source in the same cycle is folded into
-  // the charge, which then writes for both.
-  assign charge_return = release_valid && release_pool && (release_index == charge_index);
-
-  assign released_next = rst_n ? released_now + 6'd1 : '0;
-  assign return_next   = rst_n ? pool_held_now - 5'd1 : '0;
-  assign charge_next   = rst_n ? charge_pool_held - 5'(charge_return) : '0;
-
-  // --------------------------------------------------------------------------
   // Counter registers
   // --------------------------------------------------------------------------
+  // A pool charge and a pool release of one source in one cycle cancel, so
+  // neither opens the gate. Reset opens every gate and loads 0.
   for (genvar i = 0; i < FDP_SOURCES; i++) begin : g_source
+    logic       return_hit;
     logic       released_load;
     logic       pool_load;
     logic       released_clk;
@@ -90,8 +64,9 @@ module fdp_source_counters
     logic [5:0] released_q;
     logic [4:0] pool_held_q;
 
+    assign return_hit    = release_hit[i] && release_pool;
     assign released_load = !rst_n || release_hit[i];
-    assign pool_load     = !rst_n || charge_hit[i] || (release_hit[i] && release_pool);
+    assign pool_load     = !rst_n || (charge_hit[i] != return_hit);
 
     fdp_clock_gate u_released_gate (
       .clk         (clk),
@@ -108,11 +83,21 @@ module fdp_source_counters
     );
 
     always_ff @(posedge released_clk) begin
-      released_q <= released_next;
+      if (!rst_n) begin
+        released_q <= '0;
+      end else begin
+        released_q <= released_q + 6'd1;
+      end
     end
 
     always_ff @(posedge pool_clk) begin
-      pool_held_q <= charge_hit[i] ? charge_next : return_next;
+      if (!rst_n) begin
+        pool_held_q <= '0;
+      end else if (charge_hit[i]) begin
+        pool_held_q <= pool_held_q + 5'd1;
+      end else begin
+        pool_held_q <= pool_held_q - 5'd1;
+      end
     end
 
     assign released[i]  = released_q;
@@ -128,6 +113,7 @@ module fdp_source_counters
   logic [5:0]             read_released_now;
   logic [4:0]             read_pool_held_now;
   logic                   read_release;
+  logic                   read_return;
   logic                   read_charge;
 
   assign read_high = 16'd1 << read_index[7:4];
@@ -147,15 +133,17 @@ module fdp_source_counters
   end
 
   assign read_release = release_valid && (release_index == read_index);
+  assign read_return  = read_release && release_pool;
   assign read_charge  = charge_valid && (charge_index == read_index);
 
+  assign read_released = read_released_now + 6'(read_release);
+
   always_comb begin
-    read_released  = read_release ? released_next : read_released_now;
     read_pool_held = read_pool_held_now;
-    if (read_charge) begin
-      read_pool_held = charge_next;
-    end else if (read_release && release_pool) begin
-      read_pool_held = return_next;
+    if (read_charge && !read_return) begin
+      read_pool_held = read_pool_held_now + 5'd1;
+    end else if (read_return && !read_charge) begin
+      read_pool_held = read_pool_held_now - 5'd1;
     end
   end
 
