@@ -96,7 +96,7 @@ A slice contains the units below.
 =====================  ========================================================
 Unit                   Function
 =====================  ========================================================
-``fdp_slice_in``       Ingress receive queue of four entries, which are the input registers. A credit returns to the top when a request leaves for the check.
+``fdp_slice_in``       Ingress receive queue of four entries, which are the input registers. The entry at the write pointer loads in every cycle in which nothing in it is still read, so its clock gates open on registered state and not on ``ing_valid``. A credit returns to the top when a request leaves for the check.
 ``fdp_check``          The issue gate and the charge loop, one request a cycle. It reads the permission and credit tables, decides the outcome, charges the credit and writes it back, and holds the outcome registers. It clears both tables after reset.
 ``fdp_mrq``            Memory request queue of four entries, headers and write data. A registered grant pops the head onto ``mrq_``.
 ``fdp_rspq``           The 64 response slots with their free list and state, the response input register, the header register file, the two data macros and the completion port.
@@ -108,7 +108,7 @@ Two of these units keep part of their work in sub-units, as listed below.
 =========================  ===============  ===================================
 Sub-unit                   In               Function
 =========================  ===============  ===================================
-``fdp_source_counters``    ``fdp_check``    ``released`` and ``pool_held`` of the 256 sources in flops, with one clock gate a counter. The check reads a source's counters with the releases and charges of the current cycle applied.
+``fdp_source_counters``    ``fdp_check``    ``released`` and ``pool_held`` of the 256 sources in flops, with one clock gate a counter. Each counter counts in place, so a release or pool charge only decodes its index and opens that source's gates. The check reads a source's counters with the releases and charges of the current cycle applied.
 ``fdp_dest_queues``        ``fdp_rspq``     ``FDP_NUM_DQ`` linked lists of the slots that wait to complete, one for each group of destinations, served round robin through a window of four picked slots.
 ``fdp_cpl_buffer``         ``fdp_rspq``     Completions fetched ahead for the completion port, five header entries and three 512-bit data entries. It announces each entry on ``cpl_avail``, drives ``cpl_`` on a registered grant and releases the credit and slot.
 ``fdp_reject_queue``       ``fdp_rspq``     Four headers of UNMAPPED and OVERLIMIT requests.

@@ -118,18 +118,66 @@ the 256 sources of slice 0 that checks their per-source counters). At commit
 register stages, in a run of the landing checks. Coverage passes at both
 levels.
 
+The source sweep covers one local index in twelve of slice 0 in each run, so
+the twelve runs cover every source of slice 0 once. Each source is given
+permission for every region, a reserve of 1 and a ``cap`` of 17, and
+``POOL_SIZE`` is set above 17, so that only the cap can refuse a request.
+Where the test has left too little room under the reserve-sum rule, other
+sources of slice 0 give up their reserves. The sources then run one at a time,
+in two rounds each, while the memory model holds the responses. In a round the
+source sends 18 requests, which must complete OK, and one more, which must
+complete with OVERLIMIT before the responses are released. In the first round
+the last request is sent only after the other 18 have reached ``mreq_``,
+because a request directly behind a charge of its own source takes
+``pool_held`` from the charge bypass and does not read the counter. The second
+round sends all 19 back to back and shows, through the reserve rule, whether
+``released`` and ``pool_held`` counted back after the first. Every
+``pool_held`` counter of slice 0 therefore reaches 17 and returns to 0, and
+every ``released`` counter is read after 18 releases. The sweep does not carry
+``released`` past 63, and nothing reads the counters after the second round.
+
+The APB writes for the next sources overlap the rounds of the current one, and
+the sweep is limited by them at about 200 cycles a source. It adds about 2,000
+cycles to each run whose test leaves the reserves of slice 0 low, and 300 to
+1,000 cycles to ``workload``, ``one_slice`` and ``backpressure``, whose earlier
+sweep read the counters back over APB. The twelve runs together went from
+128,727 to 148,690 cycles. While other jobs shared the machine, the sign-off
+command measured 32 to 40 s for the runs of the top and 35 to 41 s for those of
+the slice. It notes that more than 40 s slows its gate-level and mutant checks.
+
+The mutant draw changed with commit 3817802, which made each source's counters
+count in place. The figures on that RTL are listed below. Each row is a
+sign-off run of the bench, coverage and mutant checks.
+
+=====  =======================  ==============  ==============================
+Level  Testbench                Mutants caught  Control-logic mutants caught
+=====  =======================  ==============  ==============================
+slice  sweep with ``cap`` 1     27 of 30        18 of 20
+slice  sweep with ``cap`` 17    28 of 30        19 of 20
+top    sweep with ``cap`` 17    29 of 30        16 of 20
+=====  =======================  ==============  ==============================
+
+At the slice the new sweep catches bit 4 of one source's ``pool_held`` stuck
+at 0, and an inverted clock on one source's counter clock gate. Coverage
+passes at both levels. The top level was not run with the earlier sweep on
+this RTL. Its survivors in the per-source counters lie in slices 1 to 3, whose
+traffic the sweep does not change, so the earlier sweep would have left them
+too.
+
 The survivors left are listed below with the reason no short test reaches them.
 
 ==========================================  ====================================================
 Survivor                                    Reason
 ==========================================  ====================================================
-Inverted clock of one source's counter      Shows only when a release and a charge of that one
-clock gate (each level)                     source fall in the same cycle.
+Inverted clock of one source's counter      The source sweep covers slice 0 only, since all
+clock gate, in slice 1 (top level)          1,024 sources would exceed the runs' time budget.
+Released counter of one source of slice 3   The same.
+not reset
+Pool-held increment of one source of        The same.
+slice 2 (bit 2 inverted)
 Egress write-queue room and pair hit        The first only delays the first read of a flit, and
                                             gaps between flits are allowed. The second was
                                             counted zero times in every run.
-Released counter of one source of slice 3   The source sweep covers slice 0 only, since all
-not reset                                   1,024 sources would exceed the runs' time budget.
 Extra header register-file reads            No output uses them.
 Bypass disabled (``idle_next`` stuck)       Costs throughput only and breaks no rule.
 Destination-queue pass rule                 A completion without data may pass a read in another

@@ -1099,10 +1099,8 @@ module fdp_tb;
   endtask
 
   // Requests built into flits in the order given, each with the status the
-  // test expects where it names one
+  // test expects
   fdp_tb_flit batch_flit;
-
-  localparam int ANY_STATUS = -1;
 
   task automatic batch_add(input logic [11:0] srcid, input bit write, input logic [39:0] addr,
                            input int status);
@@ -1113,7 +1111,7 @@ module fdp_tb;
       batch_flit = new();
     end
     tag = write ? add_write(batch_flit, srcid, addr) : add_read(batch_flit, srcid, addr);
-    if (status != ANY_STATUS) expect_status(srcid, tag, 3'(status));
+    expect_status(srcid, tag, 3'(status));
   endtask
 
   task automatic batch_send();
@@ -2293,13 +2291,13 @@ module fdp_tb;
   // Source sweep
   // ==========================================================================
   // The four slices are one design, so every source of slice 0 is checked
-  // once over the twelve runs, one local index in twelve a run. Where the
-  // reserves left by the test allow it, each source gets a reserve and a pool
-  // share of one credit and uses both twice, so that a counter that failed to
-  // clear, to count or to return shows as a wrong outcome. Otherwise each
-  // source takes one pool charge and its release, and its counters are read
-  // back.
+  // once over the twelve runs, one local index in twelve a run. Each source
+  // gets a reserve of 1 and a pool share of 17, which carries its pool_held
+  // counter through bit 4. Memory holds the responses until the request past
+  // the share has failed with OVERLIMIT. A second round shows a counter that
+  // did not count back, since the reserve rule reads released through used.
   localparam int SWEEP_PARTS = 12;
+  localparam int SWEEP_CAP   = 17;
 
   function automatic int sweep_part();
     string names [SWEEP_PARTS];
@@ -2311,11 +2309,49 @@ module fdp_tb;
     return 0;
   endfunction
 
+  // One round: the reserve and the whole pool share outstanding, then one
+  // more request. In a late round that request goes in only after the others
+  // have reached memory. Directly behind them it would take pool_held from
+  // the charge bypass, and the counter's upper bits would never be read.
+  task automatic sweep_round(input logic [11:0] srcid, input bit late);
+    int     credits;
+    int     completed;
+    int     accepted;
+    longint deadline;
+    credits = 1 + SWEEP_CAP;
+    completed = model.completed_of(int'(srcid));
+    accepted = memory.accepted;
+
+    for (int i = 0; i <= credits; i++) begin
+      if (i == credits && late) begin
+        batch_send();
+        wait_issued(accepted + credits, 600);
+      end
+      batch_add(srcid, random.chance(50), fresh_address(srcid, random.below(32), 0),
+                i < credits ? ST_OK : ST_OVERLIMIT);
+    end
+    batch_send();
+    wait_issued(accepted + credits, 600);
+
+    // The request past the share completes alone, or is charged and held
+    deadline = cycle + 600;
+    while (cycle < deadline && model.completed_of(int'(srcid)) == completed &&
+           memory.accepted == accepted + credits) @(posedge clk);
+    if (memory.accepted != accepted + credits) begin
+      fail($sformatf("source sweep: %03h was charged past its reserve of 1 and pool share of %0d",
+                     srcid, SWEEP_CAP));
+    end
+    memory.release_all(cycle);
+    wait_completions(srcid, completed + credits + 1, 600);
+  endtask
+
   task automatic sweep_sources();
     logic [11:0] sweep [$];
+    bit          in_sweep [int];
     int          window;
     int          others;
-    bit          twice;
+    int          needed;
+    int          programmed;
 
     tx_stop = 0;
     mreq_stop = 0;
@@ -2327,24 +2363,53 @@ module fdp_tb;
     window = int'(model.ctrl_setting.current() & 64'h3);
     for (int local_index = sweep_part(); local_index < 256; local_index += SWEEP_PARTS) begin
       sweep.push_back(source_id(window, local_index, 0));
+      in_sweep[local_index * 4] = 1;
     end
-    others = model.reserve_sum(0);
-    foreach (sweep[i]) others -= int'(model.credit_of(int'(sweep[i][9:0])).current() & 64'hF);
-    twice = others + 2 * sweep.size() <= 64;
 
-    if (model.pool_setting[0].current() != 0) write_pool(0, 0);
-    foreach (sweep[i]) write_credit(sweep[i], twice ? 1 : 0, 1);
-    write_pool(0, 64 - model.reserve_sum(0));
-    for (int round = 0; round < (twice ? 2 : 1); round++) begin
-      foreach (sweep[i]) begin
-        for (int k = 0; k < (twice ? 2 : 1); k++) begin
-          batch_add(sweep[i], random.chance(30), fresh_address(sweep[i], random.below(32), 0), ANY_STATUS);
-        end
-      end
-      batch_send();
-      wait_quiet(1000, "source sweep");
+    // Reserve and pool budget
+    others = model.reserve_sum(0);
+    needed = 0;
+    foreach (sweep[i]) begin
+      int old;
+      old = int'(model.credit_of(int'(sweep[i][9:0])).current() & 64'hF);
+      others -= old;
+      needed += old > 1 ? old : 1;
     end
-    if (!twice) foreach (sweep[i]) check_credit(sweep[i], 0, 1, 0, 0);
+
+    // The pool is kept above the share, so that only the cap refuses the
+    // last request of a round. Other sources give up their reserves for it.
+    // Without that margin a lost pool_held bit would not change an outcome.
+    foreach (model.credit_setting[source]) begin
+      logic [63:0] value;
+      if (others + needed + SWEEP_CAP < 64) break;
+      value = model.credit_setting[source].current();
+      if ((source & 3) != 0 || in_sweep.exists(source) || value[3:0] == 0) continue;
+      write_credit(12'(source), 0, int'(value[12:8]));
+      others -= int'(value[3:0]);
+    end
+    if (others + needed + SWEEP_CAP >= 64) fail("source sweep: no pool above the share");
+    write_pool(0, 64 - others - needed);
+
+    // Rounds with the responses held
+    memory.latency_low = 4;
+    memory.latency_high = 4;
+    memory.hold = 1;
+    programmed = 0;
+
+    // APB programming runs ahead of the rounds
+    fork
+      foreach (sweep[i]) begin
+        if (model.perm_of(int'(sweep[i][9:0])).current() != ALL_REGIONS) write_perm(sweep[i], ALL_REGIONS);
+        write_credit(sweep[i], 1, SWEEP_CAP);
+        programmed++;
+      end
+      foreach (sweep[i]) begin
+        while (programmed <= i) @(posedge clk);
+        sweep_round(sweep[i], 1);
+        sweep_round(sweep[i], 0);
+      end
+    join
+    memory.hold = 0;
   endtask
 
   // ==========================================================================
