@@ -91,7 +91,7 @@ $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global,flow/global_place.tc
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/place,flow/place.tcl flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/report,flow/report.tcl flow/libraries.tcl constraints/$(1)_func.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1))))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/chains,flow/chains.tcl flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
-$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/cts,flow/cts.tcl flow/corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/cts,flow/cts.tcl flow/clock_balance.tcl flow/corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global_route,flow/global_route.tcl flow/corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/route,flow/route.tcl,$(TOP_LAYER_$(1))))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/final,flow/final.tcl flow/corners.tcl constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))

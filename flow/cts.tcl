@@ -83,6 +83,9 @@ foreach pin $sram_clocks {
 detailed_placement
 estimate_parasitics -placement
 
+# Gated branches against free ones
+source $::env(FLOW_DIR)/clock_balance.tcl
+
 # Constraints again
 # Port budgets now count from the registers' mean clock arrival, which the
 # constraints measure once the tree is marked as built.

@@ -184,11 +184,28 @@ A first version of the flat script read the SPEF before the constraints
 only. The constraints set the port loads, which are timed wrongly until the
 SPEF is read again, so it is now read a second time after them.
 
-5. Not checked
+5. Routed slice of run 11
+=========================
+
+On the slice's final database of run 11 (commit 3817802), with the parasitics
+that its full sign-off run extracted, the checks gave the results below::
+
+  pass SLVT at most 32% of standard cells                   12.1% (8076 of 66884; LVT 43.4%, RVT 44.5%)
+  pass hold buffers under 8% of standard-cell area          3.42% (3561 buffers, 345.4 of 10084.1 um2)
+  PASS: scan shift, 4 chains
+  FAIL clk arrival spread at fdp_slice flops, at most 100 ps    104.4 ps over 12474 flops (0 unread)
+  FAIL clk skew on the worst setup paths, at most 100 ps        112.3 ps over 5000 paths (0 unread)
+  pass clk skew on the worst hold paths, at most 100 ps         70.9 ps over 5000 paths (0 unread)
+
+The scan shift ran through the routed netlist (``final.v``) with the chain
+list of the stitching, and every chain of 3,117 to 3,119 flops arrived
+inverted as listed. The skew misses stand in ``signoff/pending`` under
+``skew-fdp_slice``; the clock balance of run 11b is meant to remove them.
+
+6. Not checked
 ==============
 
-The cell mix, skew and flat timing checks have not run on final databases,
-netlists or SPEF, since none exists yet. The top's own chains are not
-stitched, so the 20-chain scan shift has not passed. The count of instances
+Flat timing has not run, since the top has no final netlist or SPEF. The
+top's own chains are not stitched, so the 20-chain scan shift has not passed. The count of instances
 that the a1 ECO adds, resizes or moves is not written. The four-state
 simulation covers the RTL only, in ``func``.

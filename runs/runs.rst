@@ -21,16 +21,21 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 08   ``fdp_slice``, chains and tree      clock tree   -47.1       -0.72      +5.4    n/a       n/a    63,532 cells, 57.3%
 09   ``fdp_slice``, routing              global rt.   -416.1      -567.8     -37.6   37        31,469  63,867 cells, 57.5%
 10   ``fdp_slice``, early sign-off       global rt.   n/a         n/a        n/a     n/a       n/a    5 checks pass
+11   ``fdp_slice``, counters in place    final        -89.7       -1.275     -10.5   0         0      66,884 cells, 58.2%
+11b  ``fdp_slice``, clock balance        global rt.   -58.4       -0.49      +0.6    0         n/a    tree +399 buffers
 ===  ==================================  ===========  ==========  =========  ======  ========  =====  ======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``03_slice_placement.rst``, ``04_top_global_placement.rst``,
 ``05_slice_routability.rst``, ``06_top_register_stages.rst``,
 ``07_slice_port_buffers.rst``, ``08_slice_clock_tree.rst``,
-``09_slice_route.rst``, ``10_slice_early_signoff.rst``.
+``09_slice_route.rst``, ``10_slice_early_signoff.rst``,
+``11_slice_first_route.rst`` (with 11b in its section 5).
 
 From run 08 on, the clock is propagated and hold is the worst hold slack at
-FF; run 09's figures are on global-route parasitics, and its DRC count is the
+FF; run 11's are the sign-off command's on its own extraction, and its DRC
+count is the sign-off DRC's (the detailed router also ended with no marker);
+run 09's figures are on global-route parasitics, and its DRC count is the
 detailed router's open markers when it stopped at 70% of its first round. Run 06's
 cell count is after placement and repair, with the repeaters of the corridors;
 its synthesis gave 46,437 cells. Its overflow is that of the trial global route
