@@ -141,8 +141,10 @@ Overflow                              0            0
 ====================================  ===========  ===========
 
 Its detailed route was stopped at 20% of the first round by the kernel's
-out-of-memory killer (15.9 GB resident) while other runs shared the machine,
-and was started again with six threads.
+out-of-memory killer (15.9 GB resident) while other runs shared the machine.
+A second start with six threads could not have finished in the time left and
+was stopped, so the balanced tree has no routed database or sign-off run
+yet.
 
 A repair stage on the routed database was tried on a copy of this run's
 ``route.odb``: resizing and buffering on extracted parasitics took the
