@@ -34,7 +34,7 @@ Sustained request rate           at least 950 requests per 1,000 cycles, 1,000 m
 SRAMs                            24 (five in each slice, four in the top)
 Slice cells                      about 22,000 (estimate, to be replaced)
 Top cells                        about 16,000 plus about 10,000 repeaters (estimate, to be replaced)
-Outline                          about 920 by 184 um (estimate, to be replaced)
+Outline                          1,141.9 by 211.1 um
 ===============================  ==============================================
 
 The names in the next table are used by the constraints, the flow and the
@@ -390,41 +390,42 @@ through a macro is an estimate.
 7.1 Outline
 -----------
 
-The outline is about 920 by 184 um, a strip five times as long as it is tall.
+The outline is 1,141.9 by 211.1 um, a strip 5.4 times as long as it is tall.
 It lies between the link layer to the north and the memory fabric to the
-south, and neither neighbour gives ground. The sizes of this section are the
-planned ones. The first synthesis showed the slice larger than planned, so the
-outline grows, and these sizes are estimates to be replaced from the flow's
-measured cells (section 11). The regions from west to east are listed below.
+south, and neither neighbour gives ground. The slice's size follows from its
+cells (section 8.1) and the width of the centre region from the top's own
+logic (section 8.9). The planned outline was 920 by 184 um (section 11). The
+regions from west to east are listed below.
 
 =========================================  ==========  =====================
 Region                                     Width (um)  x (um)
 =========================================  ==========  =====================
-APB, crossing and test logic               20          0 to 20
-S0 (``g_slice[0]``)                        192         20 to 212
-Channel                                    12          212 to 224
-S1 (``g_slice[1]``)                        192         224 to 416
-Centre region                              106         416 to 522
-S2 (``g_slice[2]``), mirrored              192         522 to 714
-Channel                                    12          714 to 726
-S3 (``g_slice[3]``), mirrored              192         726 to 918
-Margin                                     2           918 to 920
+APB, crossing and test logic               20.0        0 to 20.0
+S0 (``g_slice[0]``)                        224.0       20.0 to 244.0
+Channel                                    12.0        244.0 to 255.9
+S1 (``g_slice[1]``)                        224.0       255.9 to 479.9
+Centre region                              200.0       479.9 to 679.9
+S2 (``g_slice[2]``), mirrored              224.0       679.9 to 903.9
+Channel                                    12.0        903.9 to 915.9
+S3 (``g_slice[3]``), mirrored              224.0       915.9 to 1,139.9
+Margin                                     2.0         1,139.9 to 1,141.9
 =========================================  ==========  =====================
 
-From south to north the outline holds a 1 um margin, the south corridor of
-48 um, the slice row of 86 um, the north corridor of 48 um and a 1 um margin.
+The slice origins are rounded down to the M5 pitch, so that the slices' pins
+land on the top's tracks, and each channel is 11.98 um wide. From south to
+north the outline holds the south corridor of 48.9 um, the slice row of
+113.4 um and the north corridor of 48.9 um, each corridor including the core
+margin of 1.08 um at the edge.
 
 7.2 Slices
 ----------
 
-Each slice is about 192 by 86 um at 54% utilization, counting standard cells
+Each slice is 224.0 by 113.4 um at 54% utilization, counting standard cells
 and macros over the slice core. S0 and S1 are placed in orientation R0, S2 and
 S3 in MY, which turns the same side of each slice towards the centre. The
 check tables sit near the north edge and the response data macros near the south
 edge, with the macro pins facing the logic. The macros keep orientations R0 or
-MY because their pins are on M4 along one vertical edge. A permission macro
-(42 um tall) and a data macro (46.8 um) do not fit one above the other in
-86 um and are placed at different x positions.
+MY because their pins are on M4 along one vertical edge.
 
 7.3 Corridors and centre
 ------------------------
@@ -439,11 +440,13 @@ the configuration bus and the scan chains. Bit i of the outer slice's request
 or completion bus is ORed with bit i of the inner slice's bus in the corridor
 above the inner slice's pin, so one wire a bit continues to the centre.
 
-The centre region holds the unpacking and packing logic near the north pins
-with the egress buffer between them, and the arbiter and response routing near
-the south pins. Four egress macros side by side would need 133 um, and they
-stand in two rows of two instead. The 12 um channels between S0 and S1 and
-between S2 and S3 hold no cells.
+The centre region holds the egress buffer in its middle, level with the
+slice row, and the top's own logic around it: unpacking and packing towards
+the north pins, the arbiter and response routing towards the south pins.
+Four egress macros side by side would need 133 um, and they stand in two
+columns of two, back to back, with their pins facing the logic on either
+side. The region's width is derived in section 8.9. The channels between S0
+and S1 and between S2 and S3 hold no cells.
 
 7.4 Pins
 --------
@@ -453,9 +456,9 @@ The pins of each interface are placed on the edges listed below.
 ======================================  ============================================
 Pins                                    Edge
 ======================================  ============================================
-Top ``rx_``, ``tx_``                    north, middle third (x 307 to 613 um)
+Top ``rx_``, ``tx_``                    north, over the centre region (x 483.9 to 675.9 um)
 Top ``clk``, ``rst_n``                  north, centre
-Top ``mreq_``, ``mrsp_``                south, middle third
+Top ``mreq_``, ``mrsp_``                south, over the centre region (x 483.9 to 675.9 um)
 Top ``apb_``, ``pclk``, ``presetn``     west
 Top ``test_mode``, ``scan_en``, scan    west
 Slice ``ing_``, ``cpl_``, ``rst_n``     north, on M3 and M5
@@ -463,6 +466,10 @@ Slice ``clk``                           north, middle
 Slice ``mrq_``, ``rsp_``, ``cfg_``      south, on M3 and M5
 Slice ``test_mode``, ``scan_en``, scan  south
 ======================================  ============================================
+
+The link and memory pins lie inside the middle third of their edges (x 380.6
+to 761.3 um) and over the centre region, so that no link or memory wire runs
+along a corridor over a slice.
 
 7.5 Layers and clock tree
 -------------------------
@@ -514,20 +521,21 @@ about 24,600 um2 of slice core at 54%, so the slice and the outline grow
 8.2 Corridor tracks
 -------------------
 
-A corridor of 48 um offers the horizontal tracks below.
+A corridor of 48.9 um offers the horizontal tracks below.
 
 =========  ========================================  ==========
 Layer      Pitch                                     Tracks
 =========  ========================================  ==========
-M2         six signal tracks a 0.27 um row           1,066
-M4         0.048 um                                  1,000
-M6         0.064 um                                  750
-Total                                                2,816
+M2         six signal tracks a 0.27 um row           1,086
+M4         0.048 um                                  1,018
+M6         0.064 um                                  763
+Total                                                2,867
 =========  ========================================  ==========
 
-The fullest point of each corridor is just west or east of the centre. The
-wires there are counted below for the west side, and the east side is the
-same. The link and memory pins over S1 are about 36% of each middle third.
+The fullest point of each corridor is just west or east of the centre region.
+The wires there are counted below for the west side, and the east side is
+the same. The link and memory pins are all over the centre region, so none
+of their wires runs along a corridor.
 
 ==================================================  =========  =========
 Wires                                               North      South
@@ -539,12 +547,14 @@ Request bus, ORed, and its announce and grant                  564
 Response bus and two valids                                    521
 Configuration bus and scan                                     140
 Reset                                               1
-Link or memory pins beyond the centre               370        390
-Total                                               1,576      1,615
+Total                                               1,206      1,225
 ==================================================  =========  =========
 
-About 57% of the tracks are used. The rest covers the via stacks of the power
-grid, pin access to the repeaters and the drops to the slice pins.
+About 43% of the tracks are used. The rest covers the via stacks of the power
+grid, pin access to the repeaters and the drops to the slice pins. These
+counts hold only where a corridor carries the buses and their repeaters
+alone. Logic placed in a corridor takes most of M2 and part of M4 for its own
+wiring, and the corridor then overflows (section 8.9).
 
 8.3 Egress buffer
 -----------------
@@ -632,24 +642,58 @@ other within one period. It is split as 600 ps outside the slice and 400 ps
 inside, at each slice port. The slice's constraints set an input delay and an
 output delay of 600 ps on each signal port, counted from the mean register
 clock arrival. The split follows from the longest corridor run, from a
-register beside the centre to the far pin of S0, about 420 um. The shares are
-estimated below and are corrected from the first top placement.
+register at the edge of the centre region to the far pin of S0 or S3, about
+500 um. The shares are estimated below and are corrected from the first top
+placement.
 
 =================================================  =============  ============
 Term                                               Outside (ps)   Inside (ps)
 =================================================  =============  ============
 Register clock to output at SS                     70
-Corridor wire and repeaters, 420 um at 45 ps/100   190
+Corridor wire and repeaters, 500 um at 45 ps/100   225
 OR of the two slices' buses                        25
 Clock skew between the levels                      100
 Setup uncertainty                                  30
 Pin to port register, up to 100 um, and setup                     130
-Margin                                             185            270
+Margin                                             150            270
 Total                                              600            400
 =================================================  =============  ============
 
 A slice's port registers sit close to their pins, but a 512-bit bus spreads
 over most of a slice edge, and the inside share still covers a short wire.
+
+8.9 Centre region
+-----------------
+
+The centre region holds the egress buffer and every top unit but the APB
+unit and the configuration stages, which are placed over their slices. Its
+width follows from the area that this logic needs beside the buffer at the
+slice row's height, with the corridor stretches above and below it left
+mostly to the pins and the buses that end there. The egress buffer is two
+columns of two 33.25 by 46.8 um macros, 4 um apart, with their halos and pin
+strips. The centre logic is ``u_rx_unpack``, ``u_tx_pack``, ``u_mem_arb``,
+``u_rsp_route``, the glue and the reset synchronisers. The terms are listed
+below.
+
+==================================================  ==================
+Term                                                Area (um2)
+==================================================  ==================
+Egress buffer with keep-outs, 90.5 by 101.6 um      9,195
+Centre logic at synthesis                           6,595
+Scan swap of its 12,189 flops, 0.07 um2 each        853
+Centre logic after scan                             7,448
+Region at the slice row's height, 200 by 113.4 um   22,680
+Left beside the egress buffer                       13,485, 55% used
+With the corridor stretches above and below         33,045, 23% used
+==================================================  ==================
+
+At the planned width of 106 um the egress buffer left almost nothing beside
+it, and about 34,000 cells of the unpacking and packing logic were placed in
+the north corridor over S1 and S2, at up to 58% density in the path of every
+bus. A region of 200 um keeps the logic's own wiring out of the corridors
+over the slices, and keeps the outline at 5.4 to 1, within the strip of
+about 5 to 1. A wider region lengthens the corridor runs to the far slices
+(section 8.8).
 
 9. Timing budgets
 =================
@@ -720,9 +764,9 @@ request, completion and ingress buffers were trimmed, gave about 55,600 cells
 a slice and about 50,000 cells of the top's own logic. The outline therefore
 grows. The flow sizes the slice from its synthesized cell area at 54%
 utilization, with a height that keeps the strip near five to one, which gave
-about 224 by 113 um a slice and about 1,050 by 211 um in all. The flow is
-measuring the cells of the trimmed RTL, and its figures will replace the
-planned values below.
+about 224 by 113 um a slice and, with the centre region of section 8.9,
+1,142 by 211 um in all. The flow is measuring the cells of the trimmed RTL,
+and its figures will replace the planned values below.
 
 ==========================================  ===================================
 Figure                                      Planned value

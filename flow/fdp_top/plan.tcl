@@ -12,9 +12,13 @@ set slice_width  [expr {double([$slice_master getWidth]) / $units}]
 set slice_height [expr {double([$slice_master getHeight]) / $units}]
 
 # Widths along the row
+# The centre region holds the unpacking, packing, arbiter and response logic
+# beside the egress buffer, at the slice row's height. At 106 um the buffer
+# filled it, and 34,000 cells of that logic went into the north corridor over
+# S1 and S2, where the buses of all four slices run.
 set west_strip    20.0
 set channel       12.0
-set centre_region 106.0
+set centre_region 200.0
 set east_margin   2.0
 set corridor      48.9
 
@@ -72,16 +76,19 @@ set macro_halo 2.0
 set pin_strip  8.0
 
 # Pin regions
-# Link pins take the middle third of the north edge, ingress west of the clock
-# and egress east of it. The memory ports take the middle third of the south
-# edge, requests west and responses east. APB, scan and test are on the west
-# edge, APB to the north.
+# Link pins take the part of the middle third over the centre region, ingress
+# west of the clock and egress east of it, so that no link wire runs along
+# the corridor over a slice. The memory ports do the same on the south edge,
+# requests west and responses east. APB, scan and test are on the west edge,
+# APB to the north.
 set pin_layers_vertical   {M3 M5}
 set pin_layers_horizontal {M4 M6}
 set third         [expr {$die_width / 3}]
-set rx_region     [list $third [expr {$centre_x - 3.0}]]
-set tx_region     [list [expr {$centre_x + 3.0}] [expr {2 * $third}]]
-set mreq_region   [list $third [expr {$centre_x - 1.0}]]
-set mrsp_region   [list [expr {$centre_x + 1.0}] [expr {2 * $third}]]
+set port_west     [expr {max($third, $slice_x1 + $slice_width + 4.0)}]
+set port_east     [expr {min(2 * $third, $slice_x2 - 4.0)}]
+set rx_region     [list $port_west [expr {$centre_x - 3.0}]]
+set tx_region     [list [expr {$centre_x + 3.0}] $port_east]
+set mreq_region   [list $port_west [expr {$centre_x - 1.0}]]
+set mrsp_region   [list [expr {$centre_x + 1.0}] $port_east]
 set apb_region    [list [expr {$die_height / 2 + 2.0}] [expr {$die_height - 4.0}]]
 set test_region   [list 4.0 [expr {$die_height / 2 - 2.0}]]
