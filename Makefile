@@ -24,6 +24,19 @@ PLACE_DENSITY_fdp_top   = 0.62
 PLACE_MODE_fdp_slice    = -timing_driven -routability_driven
 PLACE_MODE_fdp_top      = -timing_driven
 
+# Scripts of the stages after placement. The top has its own chains and
+# clock tree, and times its slices by their views in every later stage.
+CHAINS_fdp_slice        = flow/chains.tcl
+CHAINS_fdp_top          = flow/fdp_top/chains.tcl
+CTS_fdp_slice           = flow/cts.tcl
+CTS_fdp_top             = flow/fdp_top/cts.tcl
+GLOBAL_ROUTE_fdp_slice  = flow/global_route.tcl
+GLOBAL_ROUTE_fdp_top    = flow/fdp_top/global_route.tcl
+FINAL_fdp_slice         = flow/final.tcl
+FINAL_fdp_top           = flow/fdp_top/final.tcl
+CORNERS_fdp_slice       = flow/corners.tcl
+CORNERS_fdp_top         = flow/fdp_top/corners.tcl flow/corners.tcl
+
 # Views and GDS of each level
 PLATFORM_DIR        = $(FLOW_HOME)/platforms/asap7
 MACROS_fdp_slice    = fakeram7_64x256 fakeram_256x64 fakeregfile_64x64
@@ -90,11 +103,11 @@ $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/scan,flow/scan.tcl,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global,flow/global_place.tcl $(wildcard flow/$(1)/stages.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(PLACE_DENSITY_$(1)) $(PLACE_MODE_$(1)) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/place,flow/place.tcl flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/report,flow/report.tcl flow/libraries.tcl constraints/$(1)_func.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1))))
-$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/chains,flow/chains.tcl flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
-$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/cts,flow/cts.tcl flow/corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
-$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global_route,flow/global_route.tcl flow/corners.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/chains,$(CHAINS_$(1)) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/cts,$(CTS_$(1)) $(CORNERS_$(1)) constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global_route,$(GLOBAL_ROUTE_$(1)) $(CORNERS_$(1)) constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/route,flow/route.tcl,$(TOP_LAYER_$(1))))
-$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/final,flow/final.tcl flow/corners.tcl constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/final,$(FINAL_$(1)) $(CORNERS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/gds,$(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(LEFS_$(1)) $(GDS_$(1))))
 
 # Synthesis in OpenROAD-flow-scripts, started afresh whenever its inputs change
@@ -138,19 +151,19 @@ build/$(1)/$(REV)/reports/place.txt build/$(1)/$(REV)/place.png &: build/$(1)/$(
 
 # Scan chains, clock tree and routing
 build/$(1)/$(REV)/chains.odb: build/$(1)/$(REV)/place.odb build/$(1)/$(REV)/stamps/chains
-	$$(call openroad_stage,$(1),flow/chains.tcl,chains)
+	$$(call openroad_stage,$(1),$(CHAINS_$(1)),chains)
 
 build/$(1)/$(REV)/cts.odb: build/$(1)/$(REV)/chains.odb build/$(1)/$(REV)/stamps/cts
-	$$(call openroad_stage,$(1),flow/cts.tcl,cts)
+	$$(call openroad_stage,$(1),$(CTS_$(1)),cts)
 
 build/$(1)/$(REV)/global_route.odb: build/$(1)/$(REV)/cts.odb build/$(1)/$(REV)/stamps/global_route
-	$$(call openroad_stage,$(1),flow/global_route.tcl,global_route)
+	$$(call openroad_stage,$(1),$(GLOBAL_ROUTE_$(1)),global_route)
 
 build/$(1)/$(REV)/route.odb: build/$(1)/$(REV)/global_route.odb build/$(1)/$(REV)/stamps/route
 	$$(call openroad_stage,$(1),flow/route.tcl,route)
 
 build/$(1)/$(REV)/final.odb build/$(1)/$(REV)/final.def build/$(1)/$(REV)/final.v build/$(1)/$(REV)/final.spef &: build/$(1)/$(REV)/route.odb build/$(1)/$(REV)/stamps/final
-	$$(call openroad_stage,$(1),flow/final.tcl,final)
+	$$(call openroad_stage,$(1),$(FINAL_$(1)),final)
 
 # GDS from the final DEF, merged with the kit's cells by the flow's own
 # script. The kit has no layout for the SRAMs, which stay empty cells

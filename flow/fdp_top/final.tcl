@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# final.tcl : top fill, final database, DEF, netlist and report
+# ----------------------------------------------------------------------------
+
+read_db $::env(BUILD)/route.odb
+source $::env(FLOW_DIR)/fdp_top/corners.tcl
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Fill
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires beside them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+# Database, DEF and netlist
+write_db      $::env(BUILD)/final.odb
+write_def     $::env(BUILD)/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(BUILD)/final.v
+
+# Extracted timing at SS and FF
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD)/final.spef
+read_spef $::env(BUILD)/final.spef
+
+set report $::env(BUILD)/reports/final.txt
+file delete $report
+tee -file $report -append {report_clock_skew -setup -digits 1}
+tee -file $report -append {report_clock_skew -hold -digits 1}
+tee -file $report -append {report_clock_latency -digits 1}
+tee -file $report -append {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -min -digits 1}
+tee -file $report -append {report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1}
+tee -file $report -append {report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}
+
+# Cells and area
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+    incr cells
+    incr slvt [string match *_SL [$master getName]]
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+set summary [open $report a]
+puts $summary "\nCells"
+puts $summary [format "  %-28s %10d" "standard cells" $cells]
+puts $summary [format "  %-28s %10.1f %%" "SLVT" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "  %-28s %10.1f um2" "standard cell area" $cell_area]
+puts $summary [format "  %-28s %10.1f um2" "macro area" $macro_area]
+puts $summary [format "  %-28s %10.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $summary
+
+# Picture of the routed level, about 4,000 pixels wide
+set die [$block getDieArea]
+save_image -resolution [expr {double([$die dx]) / $units / 4000}] \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(BUILD)/final.png

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl : top repair, global route and antennas
+# ----------------------------------------------------------------------------
+
+read_db $::env(BUILD)/cts.odb
+source $::env(FLOW_DIR)/fdp_top/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FLOW)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/ICGx* */HB*}]
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+set report $::env(BUILD)/reports/global_route.txt
+file delete $report
+
+# Repair
+# Slew and capacitance of the nets that the clock tree stage's repair
+# loaded, then hold again, on placement parasitics, so that the route is
+# made once.
+estimate_parasitics -placement
+repair_design
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Route
+# A sixth of every layer is held back for the detailed router, as in the
+# slice. Overflow that remains after ten rounds is written to the report,
+# which is read before detailed routing.
+set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.16
+
+# Pin access first, so that the guides start at the pins' access points
+pin_access
+tee -file $report -append [list global_route -allow_congestion -congestion_iterations 10 \
+  -congestion_report_file $::env(BUILD)/reports/congestion_route.rpt -verbose]
+
+# Antennas
+# The kit's technology LEF has no antenna rules and its libraries no diode,
+# so the check stands in for repair.
+check_antennas -report_file $::env(BUILD)/reports/global_route_antennas.rpt
+
+write_db $::env(BUILD)/global_route.odb
+
+# Reports on global route parasitics
+estimate_parasitics -global_routing
+tee -file $report -append {report_worst_slack -max -digits 1}
+tee -file $report -append {report_tns -max -digits 1}
+tee -file $report -append {report_worst_slack -min -digits 1}
+tee -file $report -append {report_tns -min -digits 1}
+tee -file $report -append {report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1}
+tee -file $report -append {report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1}
