@@ -147,16 +147,19 @@ delay in ``shift``.
 
 The block was planned at about 920 by 184 um. The first synthesis showed it
 must grow, and the outline follows the measured cells (Whiting-FDP
-Specification, section 11). Its pins are placed as follows.
+Specification, section 11). It is now 1,141.9 by 211.1 um. Its pins are
+placed as follows.
 
 ==========================================  ===================================
 Pins                                        Edge
 ==========================================  ===================================
-``rx_``, ``tx_``                            north, middle third
+``rx_``, ``tx_``                            north, x 483.9 to 675.9 um
 ``clk``, ``rst_n``                          north, centre
-``mreq_``, ``mrsp_``                        south, middle third
+``mreq_``, ``mrsp_``                        south, x 483.9 to 675.9 um
 ``apb_``, ``pclk``, ``presetn``, test pins  west
 ==========================================  ===================================
+
+The link and memory pins lie within the middle third of their edges.
 
 The link layer and the memory fabric abut the north and south edges, and
 neither gives up ground to the block. The block routes signals on M1 to M7 and

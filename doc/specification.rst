@@ -630,7 +630,7 @@ their drops add. The slice is given 0.8% and the top 1.2%. A slice receives
 power on M6 pins over its whole area and distributes it only a few microns to
 its rails. The top carries the current of all four slices and of its own
 logic from M9 bump sites at a 50 um pitch through M8 and M7, and it holds the
-four egress macros in the 106 um centre region. It therefore takes the larger
+four egress macros in the 200 um centre region. It therefore takes the larger
 share. The macro power taken for the check is 3 mW a 64x256, 2 mW a 256x64 and
 1.5 mW a 64x64, which is 11 mW a slice and 12 mW in the top.
 
