@@ -109,17 +109,26 @@ the first 20,000 markers of the chosen placement show (per 50 by 20 um)::
   horizontal, y 120 to 220 um, at the west end of the centre region
   (x 450 to 500 um) and over and above the egress macros (x 550 to 600 um)
 
-Each slice has 1,231 pins on its north edge, about 8 a micron on M5, and
-repair lines the bus repeaters up in the first rows above them, where every
-bus wire turns down to its pin. A keep-out of 3 um along the slices' pin
-edges, to leave those rows to the pin drops, was tried on the placement with
-density 0.45 and stopped in legal placement, because the tap cells of the
-rows it cut were left outside any row::
+Each slice has 1,231 pins on its north edge, about 8 a micron and all on
+M5, and repair had lined 8,763 cells up in the 3 um of rows along the
+slices' north and south edges. A keep-out of 3 um along the slices' edges,
+tried on the placement with density 0.45, stopped in legal placement,
+because the tap cells of the rows that it covered counted as outside any
+row::
 
   [WARNING DPL-0004] Placed in rows check failed (188).
   [ERROR DPL-0033] detailed placement checks failed.
 
-Not done: a route without overflow. The next placements are a pin-access
-keep-out along the slices' pin edges, with the rows and taps cut to match,
-and a lower placement density in the west half of the centre region, each
-judged by the same trial route. The repeater count was not reduced.
+Those 8,763 cells of the chosen placement were then moved out of the 3 um
+strips outside the flow and legalized again (worst setup slack +12.9 ps),
+and the same trial route gave 125,613 overflows (M2 21,743, M3 43,368, M4
+13,487, M5 23,089, M6 11,426, M7 12,500), no fewer than before. The vertical
+overflow over the pin rows is therefore that of the pin drops themselves,
+about one pin in every 0.13 um of M5, and not that of the repeaters beside
+them.
+
+Not done: a route without overflow. The candidates left are the slices'
+pin layers (M3 and M5 both, which the slice's plan ruled out for mirrored
+copies), a lower layer reserve at the pin rows, and a lower placement
+density at the west end of the centre region, each to be judged by the same
+trial route. The repeater count was not reduced.
