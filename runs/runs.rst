@@ -23,6 +23,8 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 10   ``fdp_slice``, early sign-off       global rt.   n/a         n/a        n/a     n/a       n/a    5 checks pass
 11   ``fdp_slice``, counters in place    final        -89.7       -1.275     -10.5   0         0      66,884 cells, 58.2%
 11b  ``fdp_slice``, clock balance        global rt.   -58.4       -0.49      +0.6    0         n/a    tree +399 buffers
+20   ``fdp_top``, centre region 200 um   placement    +15.7       0          n/a     122,079   n/a    116,198 cells, 51.6%
+21   ``fdp_top``, chains and tree        clock tree   -1,122.6    n/a        -1,104  n/a       n/a    4 chains, 12,759 flops
 ===  ==================================  ===========  ==========  =========  ======  ========  =====  ======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
@@ -30,7 +32,11 @@ Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``05_slice_routability.rst``, ``06_top_register_stages.rst``,
 ``07_slice_port_buffers.rst``, ``08_slice_clock_tree.rst``,
 ``09_slice_route.rst``, ``10_slice_early_signoff.rst``,
-``11_slice_first_route.rst`` (with 11b in its section 5).
+``11_slice_first_route.rst`` (with 11b in its section 5),
+``20_top_centre_region.rst``, ``21_top_chains_clock_tree.rst``. Run 20's
+overflow is that of a trial global route of five rounds with the clock nets
+left out, and run 21 stopped before timing repair, because the slice's views
+from global placement carry no clock tree latency.
 
 From run 08 on, the clock is propagated and hold is the worst hold slack at
 FF; run 11's are the sign-off command's on its own extraction, and its DRC

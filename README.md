@@ -10,7 +10,7 @@ level `fdp_top` and one hardened slice `fdp_slice` placed four times, with 24
 SRAMs. The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`).
 
-![fdp_top after placement: four slices in a row, egress buffer in the centre, corridors north and south](runs/fdp_top_place.png)
+![fdp_top after placement: four slices in a row, the egress buffer and the centre logic between S1 and S2, corridors north and south](runs/fdp_top_place_centre.png)
 
 ## Status
 
@@ -19,9 +19,9 @@ the constraints and the flow exist at full size. The slice is routed to GDS
 from committed scripts and has had its first full sign-off run (run 11, commit
 3817802 with the fill fix of the next commit): 21 checks pass, DRC and LVS
 among them, and seven fail, each listed in `signoff/pending`. The top is
-placed within the clock period (run 06) but not yet routable; its scan
-chains, clock tree, routing and sign-off run, and the a1 ECO, do not exist
-yet. Bench and mutant figures come from sign-off runs on commit b0690b1.
+placed within the clock period on a 200 um centre region (run 20, commit
+185b4a6) but not yet routable, and its scan chains are stitched (run 21); its
+clock tree, routing and sign-off run, and the a1 ECO, do not exist yet. Bench and mutant figures come from sign-off runs on commit b0690b1.
 `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
@@ -34,16 +34,16 @@ Targets against measured results:
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | `signoff run --only bench,coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 19 | `signoff run --only mutants` |
 | Core clock, slice | 1.0 GHz at SS with OCV | -89.7 ps, TNS -1.275 ns on extracted parasitics; -58.4 ps at global route with the clock balance | runs 11, 11b (open) |
-| Core clock, top | 1.0 GHz at SS with OCV | +16.4 ps after placement (ideal clock, TNS 0) | run 06 |
+| Core clock, top | 1.0 GHz at SS with OCV | +15.7 ps after placement (ideal clock, TNS 0) | run 20 |
 | Hold at FF | met with 5 ps uncertainty | slice -10.5 ps on 10 scan paths | run 11 (open) |
 | Skew 100 ps | across the hierarchy | slice alone 104.4 ps; no top clock tree | `skew-fdp_slice` (open) |
 | Clock slew 60 ps at TT | met | slice 117.6 ps on 21 registers | run 11 (open) |
 | Max transition on data nets | 90 ps | slice 329 pins over at SS, worst 190.8 ps | run 11 (open) |
 | Slice utilization | 54% | 52.9% placed (run 07 outline), 58.2% routed | runs 07, 11 |
-| SLVT share | at most 32% of cells per level | slice 12.1% (routed), top 7.5% (placed) | runs 11, 06 |
+| SLVT share | at most 32% of cells per level | slice 12.1% (routed), top 7.5% (placed, run 06) | runs 11, 06 |
 | Hold buffers | under 8% of cell area per level | slice 3.42% (routed) | `own_checks.rst` |
 | Cells | about 22,000 a slice, 16,000 top | 50,868 a slice, 46,437 top (synthesis); size bars 66,000 and 48,000 | runs 11, 06 |
-| Outline | strip about 5:1 | 1,047.9 by 211.1 um; slice 224.0 by 113.4 um | runs 04, 06 |
+| Outline | strip about 5:1 | 1,141.9 by 211.1 um (5.4:1); slice 224.0 by 113.4 um | run 20 |
 | Static IR drop | 0.8% slice, 1.2% top | slice 1.26% VDD, 1.31% VSS | run 11 (open) |
 | DRC, LVS | clean | slice clean | run 11 |
 | a1 ECO | within 2% of instances per level | not started | open |
@@ -74,9 +74,11 @@ denser straps over the check tables; the gate-level runs from non-zero start
 states, which fail once at power-on because the bench judges the handshake
 before the power-on reset has reached the synchronisers; and the RTL
 comparison of the completion buffer, whose pointers can read past its
-five-entry arrays in unreachable states. At the top: its congestion (163,084
-overflows in the trial global route of run 06), scan stitching, clock tree,
-routing, GDS and sign-off run; flat timing and skew across the hierarchy; RTL
+five-entry arrays in unreachable states. At the top: its congestion (122,079
+overflows in a five-round trial global route of run 20, against 163,084 in
+run 06, now mostly over the slices' pin rows, where only M7 is open to the
+top), its clock tree (which needs the slice's views from the routed slice),
+routing, GDS and sign-off run; a design review of the wider centre region; flat timing and skew across the hierarchy; RTL
 freeze; and the a1 ECO. The cell counts are about twice the plan's estimates,
 because the 512-bit buses are registered at every boundary (runs 01 and 06);
 the outline was enlarged to suit while keeping the strip near 5:1.
