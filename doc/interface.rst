@@ -744,7 +744,10 @@ free a testbench must accept either order.
 
 Edge R is the first rising ``clk`` edge that samples ``rst_n`` at 0, and edge
 Q is the first that samples it at 1 again. The core's behaviour around each
-edge is listed below.
+edge is listed below. Power-on is such a reset, with ``rst_n`` low from the
+start and R the first ``clk`` edge. Until R+2 of it the port outputs show the
+power-on state of the flops and carry no transfer that the valid and ready
+rules hold to.
 
 ==============  ===============================================================
 Edge            Behaviour

@@ -192,6 +192,12 @@ of each level and checks their equivalence with the RTL. Where the
 equivalence proof is incomplete, it runs at least 20,000 cycles of the RTL
 against the final netlist. The a1 netlists are checked in the same way.
 
+The netlists start from random states and from all ones, so the ports show
+arbitrary values until the power-on reset has acted. The testbench therefore
+takes power-on as a core reset whose edge R is the first ``clk`` edge. It
+applies no valid and ready rule up to edge R+2 of that reset and every rule
+from edge R+3, as after any core reset (Whiting-FDP Interface, section 12.1).
+
 7. Project checks
 =================
 
@@ -333,8 +339,10 @@ floorplan and scan target check, the four-state reset simulation, the cell
 mix check, the scan shift simulation and the timing checks exist and run.
 Coverage and mutants are run by the sign-off command. The four-state
 simulation passes on the RTL, and the scan shift simulation passes on the
-slice's stitched netlist. The top's own four chains are not stitched yet, so
-the shift through all 20 chains fails on chains 16 to 19. The cell mix, skew and flat timing checks have run
-only on placed databases and netlists, which are not final, and the count of
-instances that the a1 ECO adds, resizes or moves is not written yet. The
-gate-level runs wait for the netlists of the first full pass.
+routed slice's four chains. The top's own four chains are stitched, but the
+shift through all 20 chains has not run, since it needs the top's netlist
+with the slices. The cell mix, skew and scan shift checks have run on the
+routed slice of run 11 and flat timing only on placed databases, and the
+count of instances that the a1 ECO adds, resizes or moves is not written
+yet. The gate-level runs pass on the slice's synthesized and final netlists
+of run 11 from every start state, and the top's have not run.

@@ -113,6 +113,14 @@ gatesim       Every run from start states ``seed3`` and ``ones`` fails once at
 record        No figures are recorded yet.
 ============  =================================================================
 
+The ``gatesim`` miss lay in the testbench, which judged the handshake from
+the first edge, before the power-on reset had reached the synchronisers. The
+testbench now takes power-on as a core reset, as the interface specification
+states (Whiting-FDP Interface, section 12.1), and ``signoff run
+signoff/fdp_slice.toml --only gatesim`` on the same netlists then passed 24 of
+24 items, every run from every start state. Its rows were taken out of
+``signoff/pending``.
+
 The run's figures: 50,868 synthesized cells, die 25,401 um2, cell area
 10,084 um2, 528 mm of wire, 42.0 mW in the workload at the typical corner.
 

@@ -143,11 +143,12 @@ module fdp_tb;
   localparam int CORE_RUNNING  = 0;
   localparam int CORE_ASSERTED = 1;
   localparam int CORE_RELEASED = 2;
+  localparam int CORE_POWER_ON = 3;
 
   // First edge that can accept a beat after the release
   localparam longint OPEN_EDGE = 64'(FDP_DRAIN_CYCLES) + 5;
 
-  int     core_state    = CORE_ASSERTED;
+  int     core_state    = CORE_POWER_ON;
   longint reset_edge    = 0;
   longint release_edge  = 0;
   longint core_running_since = 0;
@@ -253,7 +254,8 @@ module fdp_tb;
   // --------------------------------------------------------------------------
   // Edge R samples rst_n low first; from R+3 no port accepts. Edge Q samples it
   // high first; mrsp_ready returns at Q+3, and the other ports stay closed
-  // through the drain interval and open at Q+1029.
+  // through the drain interval and open at Q+1029. Power-on is such a reset,
+  // and its edge R is the first clk edge, since rst_n starts low.
   task automatic observe_core_reset();
     if (!rst_n && core_state != CORE_ASSERTED) begin
       core_state = CORE_ASSERTED;
@@ -322,9 +324,11 @@ module fdp_tb;
     end
   endtask
 
-  // A transfer on this edge may still be governed by the valid/ready rules
+  // A transfer on this edge may still be governed by the valid/ready rules.
+  // Up to R+2 of the power-on reset the ports show the start state of the
+  // flops, which no rule can hold, so that reset is judged from R+3 only.
   function automatic bit handshake_rules_hold();
-    if (core_state == CORE_ASSERTED) return cycle < reset_edge + 3;
+    if (core_state == CORE_ASSERTED) return powered && cycle < reset_edge + 3;
     return core_state == CORE_RUNNING;
   endfunction
 

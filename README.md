@@ -18,7 +18,8 @@ The design is **not signed off**. The RTL, the testbench, the model checks,
 the constraints and the flow exist at full size. The slice is routed to GDS
 from committed scripts and has had its first full sign-off run (run 11, commit
 3817802 with the fill fix of the next commit): 21 checks pass, DRC and LVS
-among them, and seven fail, each listed in `signoff/pending`. The top is
+among them, and seven fail; the gate-level runs have passed since, and the
+other six stand in `signoff/pending`. The top is
 placed within the clock period on a 200 um centre region (run 20, commit
 185b4a6) but not yet routable, and its scan chains are stitched (run 21); its
 clock tree, routing and sign-off run, and the a1 ECO, do not exist yet. Bench and mutant figures come from sign-off runs on commit b0690b1.
@@ -60,7 +61,8 @@ from committed scripts, and the top's register stages on its long paths (run
 chains by location, clock tree with hold repair, global and detailed route
 with no marker, fill, final database and GDS. Its full sign-off run passes
 DRC, LVS, equivalence, crossings, routing, the power grid, the constraints,
-bench, coverage and mutants. The own scan shift simulation passes through the
+bench, coverage and mutants, and the gate-level runs pass on its netlists
+since the bench takes power-on as a core reset. The own scan shift simulation passes through the
 routed slice's four chains, and its cell mix meets the SLVT and hold-buffer
 targets (`runs/own_checks.rst`).
 
@@ -70,9 +72,7 @@ Open, at the slice (every item is a row of `signoff/pending`): setup at SS
 brings global route to -58.4 ps, run 11b, whose detailed route had not
 finished); hold on 10 scan paths (-10.5 ps at FF); data and clock slews; the
 clock skew of 104.4 ps; static IR drop of 1.26% against 0.8%, which needs
-denser straps over the check tables; the gate-level runs from non-zero start
-states, which fail once at power-on because the bench judges the handshake
-before the power-on reset has reached the synchronisers; and the RTL
+denser straps over the check tables; and the RTL
 comparison of the completion buffer, whose pointers can read past its
 five-entry arrays in unreachable states. At the top: its congestion (122,079
 overflows in a five-round trial global route of run 20, against 163,084 in
