@@ -221,3 +221,61 @@ review had seen.
        request reads the credit word after the write. Each access costs the
        slice two issue cycles.
      - Model check ``fdp_charge_no_stall``
+
+5. Centre region of 200 um
+==========================
+
+The centre region grew from 106 to 200 um, the outline to 1,141.9 by
+211.1 um, and the link and memory pins moved onto the part of the middle
+third over the centre region. The cases found on the chosen placement of
+run 20 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R14
+     - Whiting-FDP Specification, section 8.8 takes the longest corridor run
+       as about 500 um, from the edge of the centre region. Both ingress
+       lanes sit west of the egress buffer, near the ``rx_`` pins (lane
+       registers at a mean x of 529 and 546 um). The run from the lane
+       register at (475.9, 167.5) um to the ``ing_data[43]`` pin of S3 at
+       (1,112.8, 162.2) um is 642 um. The completion run from S0 to
+       ``cpl_held_data[96]`` is 605 um, the request run from S3 to
+       ``u_mem_arb`` 571 um, and the response run to S0 561 um. At 45 ps per
+       100 um the 642 um take 289 ps instead of 225 ps, and the outside
+       margin falls from 150 to 86 ps.
+     - Minor
+     - Each side's ingress lane, completion and request registers are held
+       by a placement region in the strip of the centre region on its own
+       side of the egress buffer, which brings the longest run back to about
+       500 um. Until then section 8.8 states 650 um and the reduced margin.
+     - Top placement run with boundary run lengths, and the port budget
+       check of timing sign-off on the routed top
+   * - R15
+     - Whiting-FDP Specification, section 8.9 states that the 200 um region
+       keeps the centre logic out of the corridors over the slices. In the
+       chosen placement 2,510 logic cells (452 um2) and 2,013 buffers
+       (167 um2) of ``u_rx_unpack`` lie in the north corridor over S1,
+       between x 406 and 480 um. That stretch holds the ingress and
+       completion buses of S0 and S1, and run 20 finds horizontal overflow
+       at x 450 to 500 um. The ``rx_`` pins start 4 um east of S1, and no
+       region holds the unit inside the centre.
+     - Minor
+     - A placement region keeps ``u_rx_unpack``, ``u_tx_pack``,
+       ``u_mem_arb`` and ``u_rsp_route`` within x 479.9 to 679.9 um, with
+       only their repeaters allowed in the corridors.
+     - Trial global route of the top placement run, and the floorplan
+       check in CI
+
+The outline (5.4 to 1), the pin spans within the middle thirds (x 380.6 to
+761.3 um), the pin density (515 ``rx_`` pins in 93 um, one pin every 0.36 um
+on each of M3 and M5), the corridor counts of section 8.2, the channels of
+11.976 um, the IR-drop shares at the unchanged 50 um bump pitch and the
+egress macros with their halos inside the slice row were checked and found
+sound.
