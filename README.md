@@ -78,7 +78,7 @@ five-entry arrays in unreachable states. At the top: its congestion (122,079
 overflows in a five-round trial global route of run 20, against 163,084 in
 run 06, now mostly over the slices' pin rows, where only M7 is open to the
 top), its clock tree (which needs the slice's views from the routed slice),
-routing, GDS and sign-off run; a design review of the wider centre region; flat timing and skew across the hierarchy; RTL
+routing, GDS and sign-off run; placement regions that hold the centre units inside the wider centre region (design review R14 and R15); flat timing and skew across the hierarchy; RTL
 freeze; and the a1 ECO. The cell counts are about twice the plan's estimates,
 because the 512-bit buses are registered at every boundary (runs 01 and 06);
 the outline was enlarged to suit while keeping the strip near 5:1.
