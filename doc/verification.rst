@@ -155,7 +155,16 @@ Level  Testbench                Mutants caught  Control-logic mutants caught
 slice  sweep with ``cap`` 1     27 of 30        18 of 20
 slice  sweep with ``cap`` 17    28 of 30        19 of 20
 top    sweep with ``cap`` 17    29 of 30        16 of 20
+slice  power-on as reset        28 of 30        18 of 20
+top    power-on as reset        29 of 30        16 of 20
 =====  =======================  ==============  ==============================
+
+The last two rows come from the sign-off runs of commit 5806705, after the
+testbench began to take power-on as a core reset. At the slice, the mutant
+that holds the allocation of one response slot at 0 (``fdp_rspq``, the
+slot-state update) was caught before that change and survives after it. Why
+no run now sees the slot that is never marked taken has not been studied, and
+it stands as a weakness of the testbench.
 
 At the slice the new sweep catches bit 4 of one source's ``pool_held`` stuck
 at 0, and an inverted clock on one source's counter clock gate. Coverage
