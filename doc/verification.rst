@@ -159,8 +159,8 @@ slice  power-on as reset        28 of 30        18 of 20
 top    power-on as reset        29 of 30        16 of 20
 =====  =======================  ==============  ==============================
 
-The last two rows come from the sign-off runs of commit 5806705, after the
-testbench began to take power-on as a core reset. At the slice, the mutant
+The last two rows come from sign-off runs on the testbench of commit 2167795,
+which takes power-on as a core reset. At the slice, the mutant
 that holds the allocation of one response slot at 0 (``fdp_rspq``, the
 slot-state update) was caught before that change and survives after it. Why
 no run now sees the slot that is never marked taken has not been studied, and

@@ -22,7 +22,7 @@ among them, and seven fail; the gate-level runs have passed since, and the
 other six stand in `signoff/pending`. The top is
 placed within the clock period on a 200 um centre region (run 20, commit
 185b4a6) but not yet routable, and its scan chains are stitched (run 21); its
-clock tree, routing and sign-off run, and the a1 ECO, do not exist yet. Bench and mutant figures come from sign-off runs on commit b0690b1.
+clock tree, routing and sign-off run, and the a1 ECO, do not exist yet. Bench and mutant figures come from sign-off runs on the testbench of commit 2167795.
 `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
@@ -33,7 +33,7 @@ Targets against measured results:
 | Ingress slot to `mreq_` | at most 10 cycles | 10 | bench run `latency` |
 | One slice alone | stated | 766 requests, 281 read completions per 1,000 cycles | bench run `one_slice` |
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | `signoff run --only bench,coverage` |
-| Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 19 | `signoff run --only mutants` |
+| Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | `signoff run --only mutants` |
 | Core clock, slice | 1.0 GHz at SS with OCV | -89.7 ps, TNS -1.275 ns on extracted parasitics; -58.4 ps at global route with the clock balance | runs 11, 11b (open) |
 | Core clock, top | 1.0 GHz at SS with OCV | +15.7 ps after placement (ideal clock, TNS 0) | run 20 |
 | Hold at FF | met with 5 ps uncertainty | slice -10.5 ps on 10 scan paths | run 11 (open) |
