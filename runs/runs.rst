@@ -25,6 +25,7 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 11b  ``fdp_slice``, clock balance        global rt.   -58.4       -0.49      +0.6    0         n/a    tree +399 buffers
 20   ``fdp_top``, centre region 200 um   placement    +15.7       0          n/a     122,079   n/a    116,198 cells, 51.6%
 21   ``fdp_top``, chains and tree        clock tree   -1,122.6    n/a        -1,104  n/a       n/a    4 chains, 12,759 flops
+22   ``fdp_top``, tree on slice views    clock tree   -60.2       -4.62      +7.7    n/a       n/a    3,598 hold buffers
 ===  ==================================  ===========  ==========  =========  ======  ========  =====  ======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
@@ -33,7 +34,8 @@ Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``07_slice_port_buffers.rst``, ``08_slice_clock_tree.rst``,
 ``09_slice_route.rst``, ``10_slice_early_signoff.rst``,
 ``11_slice_first_route.rst`` (with 11b in its section 5),
-``20_top_centre_region.rst``, ``21_top_chains_clock_tree.rst``. Run 20's
+``20_top_centre_region.rst``, ``21_top_chains_clock_tree.rst``,
+``22_top_clock_tree.rst``. Run 20's
 overflow is that of a trial global route of five rounds with the clock nets
 left out, and run 21 stopped before timing repair, because the slice's views
 from global placement carry no clock tree latency.

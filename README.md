@@ -21,8 +21,10 @@ from committed scripts and has had its first full sign-off run (run 11, commit
 among them, and seven fail; the gate-level runs have passed since, and the
 other six stand in `signoff/pending`. The top is
 placed within the clock period on a 200 um centre region (run 20, commit
-185b4a6) but not yet routable, and its scan chains are stitched (run 21); its
-clock tree, routing and sign-off run, and the a1 ECO, do not exist yet. Bench and mutant figures come from sign-off runs on the testbench of commit 2167795.
+185b4a6) but not yet routable, its scan chains are stitched (run 21), and a
+first clock tree on the routed slice's views ends at -60.2 ps and +7.7 ps of
+hold (run 22); its routing and sign-off run, and the a1 ECO, do not exist
+yet. Bench and mutant figures come from sign-off runs on the testbench of commit 2167795.
 `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
@@ -77,8 +79,8 @@ comparison of the completion buffer, whose pointers can read past its
 five-entry arrays in unreachable states. At the top: its congestion (122,079
 overflows in a five-round trial global route of run 20, against 163,084 in
 run 06, now mostly over the slices' pin rows, where only M7 is open to the
-top), its clock tree (which needs the slice's views from the routed slice),
-routing, GDS and sign-off run; placement regions that hold the centre units inside the wider centre region (design review R14 and R15); flat timing and skew across the hierarchy; RTL
+top), its clock tree (run 22 leaves the egress macros' clock pins 540 ps
+after the earliest register, and 4,286 slew violators), routing, GDS and sign-off run; placement regions that hold the centre units inside the wider centre region (design review R14 and R15); flat timing and skew across the hierarchy; RTL
 freeze; and the a1 ECO. The cell counts are about twice the plan's estimates,
 because the 512-bit buses are registered at every boundary (runs 01 and 06);
 the outline was enlarged to suit while keeping the strip near 5:1.
