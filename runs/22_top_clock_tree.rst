@@ -3,8 +3,8 @@ Run 22: Top clock tree on the routed slice's views
 =====================================================
 
 The top of runs 20 and 21 (placement and chains of commit 185b4a6) was taken
-through ``make cts-fdp_top THREADS=6`` at commit 5806705, with the slice's
-views written from its final database of run 11. The stage read the slice's
+through ``make cts-fdp_top THREADS=6`` with the stage scripts of commit
+415d6f8 and the slice's views written from its final database of run 11. The stage read the slice's
 clock latency from the slow view and balanced the top's registers to it::
 
   Slice latency 385.0 ps from its view
