@@ -37,9 +37,9 @@ Targets against measured results:
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | `signoff run --only bench,coverage` |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | `signoff run --only mutants` |
 | Core clock, slice | 1.0 GHz at SS with OCV | -89.7 ps, TNS -1.275 ns on extracted parasitics; -58.4 ps at global route with the clock balance | runs 11, 11b (open) |
-| Core clock, top | 1.0 GHz at SS with OCV | +15.7 ps after placement (ideal clock, TNS 0) | run 20 |
+| Core clock, top | 1.0 GHz at SS with OCV | +15.7 ps after placement (ideal clock, TNS 0); -60.2 ps, TNS -4.62 ns after its first clock tree | runs 20, 22 (open) |
 | Hold at FF | met with 5 ps uncertainty | slice -10.5 ps on 10 scan paths | run 11 (open) |
-| Skew 100 ps | across the hierarchy | slice alone 104.4 ps; no top clock tree | `skew-fdp_slice` (open) |
+| Skew 100 ps | across the hierarchy | slice alone 104.4 ps; not measured across the hierarchy | `skew-fdp_slice` (open) |
 | Clock slew 60 ps at TT | met | slice 117.6 ps on 21 registers | run 11 (open) |
 | Max transition on data nets | 90 ps | slice 329 pins over at SS, worst 190.8 ps | run 11 (open) |
 | Slice utilization | 54% | 52.9% placed (run 07 outline), 58.2% routed | runs 07, 11 |
