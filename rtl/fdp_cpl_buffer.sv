@@ -57,6 +57,10 @@ module fdp_cpl_buffer #(
   logic [DEPTH-1:0]      entry_valid;
   logic                  fill_valid;
   logic [PTR_BITS-1:0]   fill_ptr;
+
+  // Kept binary. Synthesis would recode it one-hot as a state machine, and
+  // the RTL's unused code 3 then has no twin in the netlist.
+  (* fsm_encoding = "none" *)
   logic [DATA_BITS-1:0]  fill_data_index;
 
   logic                  entry_charged  [DEPTH];
@@ -171,26 +175,32 @@ module fdp_cpl_buffer #(
     fill_data_index <= alloc_index;
   end
 
+  // Each entry has one clock gate per 64-bit lane. The load enable is decided
+  // late in the cycle, and a gate that feeds a small group of registers sits
+  // low in the clock tree, so its enable is due later.
   for (genvar k = 0; k < DATA_DEPTH; k++) begin : g_data
-    logic         data_load;
-    logic         data_clk;
-    logic [511:0] stored_data;
+    logic data_load;
 
     assign data_load = (data_now && alloc_index == DATA_BITS'(k))
                        || (data_late && fill_data_index == DATA_BITS'(k));
 
-    fdp_clock_gate u_data_gate (
-      .clk         (clk),
-      .enable      (data_load),
-      .test_enable (scan_en),
-      .gated_clk   (data_clk)
-    );
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      logic        data_clk;
+      logic [63:0] stored_data;
 
-    always_ff @(posedge data_clk) begin
-      stored_data <= data;
+      fdp_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (data_load),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      always_ff @(posedge data_clk) begin
+        stored_data <= data[lane*64 +: 64];
+      end
+
+      assign data_entry[k][lane*64 +: 64] = stored_data;
     end
-
-    assign data_entry[k] = stored_data;
   end
 
   // ---------------------------------------------------------------------------
