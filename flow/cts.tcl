@@ -79,6 +79,46 @@ foreach pin $sram_clocks {
   utl::report "[[$pin getInst] getName]/[[$pin getMTerm] getName] clocked from [$nearest getName]"
 }
 
+# Leaf buffers at their registers
+# The trees behind the stage-2 and outcome gates come out as H-trees whose
+# leaf buffers stay at the branch points, up to 56 um from their registers,
+# and those leaves broke the 60 ps clock slew limit. A leaf buffer more than
+# 10 um from the centre of its registers is moved to that centre.
+set leaf_distance [expr {10 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {![string match SDF* [[$sink getMaster] getName]]} {
+      set xs {}
+      break
+    }
+    lappend xs [[$sink getBBox] xMin]
+    lappend ys [[$sink getBBox] yMin]
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set box [$inst getBBox]
+  if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > $leaf_distance} {
+    $inst setLocation $x $y
+    utl::report "[$inst getName] moved to its [llength $xs] registers"
+  }
+}
+
 # Legal placement of the tree buffers
 detailed_placement
 estimate_parasitics -placement
@@ -106,7 +146,9 @@ tee -file $report -append {report_worst_slack -min -digits 1}
 unset_dont_use [get_lib_cells */ICGx*]
 
 # Setup
-repair_timing -setup -repair_tns 100 -verbose
+# Global route parasitics cost the worst paths 50 ps against these
+# placement estimates (run 11b), so repair aims 30 ps above zero.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 
 # Hold
 # The margin covers the a1 hold uncertainty, 5 ps above a0's, and the few ps

@@ -21,9 +21,14 @@ file delete $report
 # loaded, then hold again, on placement parasitics. Design repair on global
 # route parasitics took over ten minutes without a first step, and the
 # incremental reroute after it would repeat the congestion rounds.
+# The routed slice of run 11 still had 329 slew misses at SS, most on
+# hold buffers driving long wires, and hold misses of 10 ps at FF. So slew
+# is repaired with a 20% margin before and after hold repair, and hold with
+# 20 ps.
 estimate_parasitics -placement
-repair_design
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 20 -max_buffer_percent 30 -verbose
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
