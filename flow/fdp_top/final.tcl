@@ -10,8 +10,9 @@ set units [$block getDbUnitsPerMicron]
 
 # Fill
 # Plain fillers only, since decap cells placed after routing can break
-# spacing to the wires beside them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to the wires beside them. Each threshold flavour needs fillers of
+# its own implant.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

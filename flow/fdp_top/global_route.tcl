@@ -20,9 +20,12 @@ file delete $report
 # Slew and capacitance of the nets that the clock tree stage's repair
 # loaded, then hold again, on placement parasitics, so that the route is
 # made once.
+# Margins as in the slice: slew 20% below the limit before and after hold
+# repair, so that hold buffers on long wires are sized too, and hold 20 ps.
 estimate_parasitics -placement
-repair_design
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 20 -max_buffer_percent 30 -verbose
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement -verbose
 global_connect
