@@ -52,7 +52,7 @@ GDS_fdp_top         = $(GDS_fdp_slice) $(SLICE_VIEWS)/final.gds
 
 SLICE_VIEWS = build/fdp_slice/$(REV)
 
-.PHONY: all place route ci ci-flow check-floorplan model views clean $(foreach level,$(LEVELS),synth-$(level) cells-$(level) floorplan-$(level) macros-$(level) pdn-$(level) scan-$(level) global-$(level) place-$(level) report-$(level) chains-$(level) cts-$(level) global_route-$(level) route-$(level) final-$(level) gds-$(level))
+.PHONY: all place route top signoff ci ci-flow check-floorplan model views clean $(foreach level,$(LEVELS),synth-$(level) cells-$(level) floorplan-$(level) macros-$(level) pdn-$(level) scan-$(level) global-$(level) place-$(level) report-$(level) chains-$(level) cts-$(level) global_route-$(level) route-$(level) final-$(level) gds-$(level))
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
@@ -251,6 +251,20 @@ place: $(foreach level,$(LEVELS),build/$(level)/$(REV)/cells.txt build/$(level)/
 # The slice routed, with its GDS, netlist, parasitics and views
 route: build/fdp_slice/$(REV)/final.gds
 	$(MAKE) --no-print-directory views SLICE_VIEWS_FROM=final
+
+# The top routed on the routed slice's views, with its GDS
+top: route
+	$(MAKE) --no-print-directory gds-fdp_top SLICE_VIEWS_FROM=final
+
+# Every level from RTL to GDS, then the sign-off command and the own checks.
+# A level that fails sign-off does not stop the other level or the checks,
+# and the target fails at the end.
+signoff: top
+	@status=0; \
+	signoff run signoff/fdp_slice.toml -D rev=$(REV) || status=1; \
+	signoff run signoff/fdp_top.toml -D rev=$(REV) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # The slice through global placement, held to its constraints, macros and
 # supplies

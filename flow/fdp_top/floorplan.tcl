@@ -17,6 +17,12 @@ initialize_floorplan \
 # Tracks
 source $platform/openRoad/make_tracks.tcl
 
+# Tie cells
+# Synthesis leaves one tie cell a module, and at the top one of them drove
+# 957 inputs with an 11 ns slew. Each load gets a tie cell of its own.
+repair_tie_fanout -separation 2 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 2 TIEHIx1_ASAP7_75t_L/H
+
 # Link
 set pin_layers $pin_layers_vertical
 spread_pins [concat [lreverse [ports_named rx_data*]] [ports_named {rx_valid rx_sof rx_ready}]] north {*}$rx_region
