@@ -9,6 +9,11 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
+# Level's own wire estimate
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/wire_rc.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/wire_rc.tcl
+}
+
 # Cells that a level places by hand
 if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/stages.tcl]} {
   source $::env(FLOW_DIR)/$::env(LEVEL)/stages.tcl

@@ -9,6 +9,11 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
+# Level's own wire estimate
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/wire_rc.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/wire_rc.tcl
+}
+
 # Port buffers beside their pins
 # Repair leaves a net that reaches a port alone, so a port buffer that global
 # placement left far from its pin misses the slew limit there. Each one is

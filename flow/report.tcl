@@ -7,6 +7,12 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+# Level's own wire estimate
+if {[file exists $::env(FLOW_DIR)/$::env(LEVEL)/wire_rc.tcl]} {
+  source $::env(FLOW_DIR)/$::env(LEVEL)/wire_rc.tcl
+}
+
 estimate_parasitics -placement
 
 set report $::env(BUILD)/reports/place.txt

@@ -6,6 +6,7 @@ read_db $::env(BUILD)/chains.odb
 source $::env(FLOW_DIR)/fdp_top/corners.tcl
 read_sdc $::env(SDC_FLOW)
 source $platform/setRC.tcl
+source $::env(FLOW_DIR)/fdp_top/wire_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source $::env(FLOW_DIR)/fdp_top/wire_rc.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/ICGx* */HB*}]
