@@ -118,6 +118,12 @@ the 256 sources of slice 0 that checks their per-source counters). At commit
 register stages, in a run of the landing checks. Coverage passes at both
 levels.
 
+Every run holds both resets low together for 10 ``pclk`` edges at power-on,
+and each reset alone for at least three edges of its clock, the shortest
+resets that Whiting-FDP Integration Notes, section 2.2, allows. The
+testbench counts the edges at which each reset is sampled low and fails a
+run that drives a shorter one.
+
 The source sweep covers one local index in twelve of slice 0 in each run, so
 the twelve runs cover every source of slice 0 once. Each source is given
 permission for every region, a reserve of 1 and a ``cap`` of 17, and

@@ -148,6 +148,11 @@ module fdp_tb;
   // First edge that can accept a beat after the release
   localparam longint OPEN_EDGE = 64'(FDP_DRAIN_CYCLES) + 5;
 
+  // Shortest resets allowed by Whiting-FDP Integration Notes, section 2.2,
+  // in edges of the reset's own clock that sample it low
+  localparam int POWER_ON_PCLK_EDGES = 10;
+  localparam int RESET_ALONE_EDGES   = 3;
+
   int     core_state    = CORE_POWER_ON;
   longint reset_edge    = 0;
   longint release_edge  = 0;
@@ -277,6 +282,10 @@ module fdp_tb;
     end
 
     if (rst_n && core_state == CORE_ASSERTED) begin
+      if (cycle - reset_edge < RESET_ALONE_EDGES) begin
+        fail($sformatf("bench: rst_n was sampled low on %0d clk edges, fewer than %0d",
+                       cycle - reset_edge, RESET_ALONE_EDGES));
+      end
       powered = 1;
       core_state = CORE_RELEASED;
       release_edge = cycle;
@@ -515,6 +524,8 @@ module fdp_tb;
   longint       apb_reset_edge     = 0;
   longint       apb_release_edge   = 0;
   bit           apb_in_reset       = 1'b1;
+  bit           apb_powered        = 1'b0;
+  int           power_on_edges     = 0;
   int           apb_gap_percent    = 0;
   bit           apb_hold_in_reset  = 1'b0;
 
@@ -541,8 +552,18 @@ module fdp_tb;
       apb_in_reset = 1;
       apb_reset_edge = pclk_edge;
     end
+    if (!presetn && !rst_n && !apb_powered) power_on_edges++;
     if (presetn && apb_in_reset) begin
+      if (!apb_powered && power_on_edges < POWER_ON_PCLK_EDGES) begin
+        fail($sformatf("bench: both resets were sampled low together on %0d pclk edges at power-on, fewer than %0d",
+                       power_on_edges, POWER_ON_PCLK_EDGES));
+      end
+      if (pclk_edge - apb_reset_edge < RESET_ALONE_EDGES) begin
+        fail($sformatf("bench: presetn was sampled low on %0d pclk edges, fewer than %0d",
+                       pclk_edge - apb_reset_edge, RESET_ALONE_EDGES));
+      end
       apb_in_reset = 0;
+      apb_powered = 1;
       apb_release_edge = pclk_edge;
     end
     if ((apb_in_reset && pclk_edge >= apb_reset_edge + 3 && pclk_edge > 3) ||
@@ -878,7 +899,7 @@ module fdp_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     model.power_on();
-    #60.0;
+    repeat (POWER_ON_PCLK_EDGES) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
     @(negedge clk);
