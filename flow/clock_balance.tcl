@@ -22,7 +22,7 @@ estimate_parasitics -placement
 
 # Tree from the clock port
 # A node is a clock buffer or a clock gate, entered at its clock input.
-# Registers are the leaves, and SRAM clock pins ride on their leaf nets.
+# Registers and SRAM clock pins are the leaves.
 proc clock_tree_nodes {block} {
   set children [dict create]
   set registers [dict create]
@@ -45,6 +45,8 @@ proc clock_tree_nodes {block} {
         lappend pending [list [$inst getName] [[$inst findITerm GCLK] getNet]]
       } elseif {[string match SDF* $master] && $pin eq "CLK"} {
         dict lappend registers $parent [$inst getName]
+      } elseif {[[$inst getMaster] isBlock]} {
+        dict lappend registers $parent [$inst getName]/$pin
       }
     }
   }
@@ -91,6 +93,9 @@ while {$round < $balance_rounds} {
   set arrivals [dict create]
   dict for {node names} $registers {
     foreach name $names {
+      if {![dict exists $register_pins $name]} {
+        dict set register_pins $name [get_pins $name]
+      }
       set arrival [get_property [dict get $register_pins $name] arrival_max_rise]
       if {[string is double -strict $arrival]} {
         dict set arrivals $name $arrival

@@ -41,43 +41,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 
 # SRAMs on the register tree
-# Each one joins the leaf net of ungated flops whose driver is nearest its
-# pin.
-set leaf_nets {}
-set pending [list $clock_port_net]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm getSigType] eq "CLOCK"} {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] && [[$inst findITerm A] getNet] eq $net} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {[string match SDF* $master] && [lsearch -exact $leaf_nets $net] < 0} {
-        lappend leaf_nets $net
-      }
-    }
-  }
-}
-foreach pin $sram_clocks {
-  set box [$pin getBBox]
-  set best ""
-  foreach leaf $leaf_nets {
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getBBox]
-        set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
-        if {$best eq "" || $distance < $best} {
-          set best $distance
-          set nearest $leaf
-        }
-      }
-    }
-  }
-  $pin connect $nearest
-  utl::report "[[$pin getInst] getName]/[[$pin getMTerm] getName] clocked from [$nearest getName]"
-}
+source $::env(FLOW_DIR)/sram_clocks.tcl
 
 # Leaf buffers at their registers
 # The trees behind the stage-2 and outcome gates come out as H-trees whose
