@@ -163,14 +163,46 @@ slice  sweep with ``cap`` 17    28 of 30        19 of 20
 top    sweep with ``cap`` 17    29 of 30        16 of 20
 slice  power-on as reset        28 of 30        18 of 20
 top    power-on as reset        29 of 30        16 of 20
+slice  reset lengths, ce93c0b   28 of 30        18 of 20
+top    reset lengths, ce93c0b   29 of 30        16 of 20
 =====  =======================  ==============  ==============================
 
-The last two rows come from sign-off runs on the testbench of commit 2167795,
-which takes power-on as a core reset. At the slice, the mutant
-that holds the allocation of one response slot at 0 (``fdp_rspq``, the
-slot-state update) was caught before that change and survives after it. Why
-no run now sees the slot that is never marked taken has not been studied, and
-it stands as a weakness of the testbench.
+The rows for power-on as reset come from sign-off runs on the testbench of
+commit 2167795, which takes power-on as a core reset. The last two come from
+runs on the testbench of commit ce93c0b, which also holds each reset to its
+shortest allowed length. In those runs coverage reaches
+98.9% of lines and 98.8% of branches at the slice, and 99.0% and 98.2% at the
+top.
+
+At the slice, one mutant was caught before commit 2167795 and survives after
+it. It holds at 0 the allocation condition of the ``slot_has_data`` flag of
+response slot 42 in ``fdp_rspq``. The flag is never written and keeps its
+start value, while the slot is still marked taken and its error flag and
+destination queue are still written. The sign-off command runs a mutant from a
+start of all ones in each test that passes from that start without a mutant,
+and from zeros otherwise. Before commit 2167795 no test passed from all ones.
+The flag then started at 0, and a read through slot 42 completed with zeros in
+place of its data. Now it starts at 1. Reads through the slot are then correct,
+and a write through it takes the path of a read. Its response is written to
+the data macros or takes a data entry, and its completion carries the response
+data on the slice's ``cpl_data``, where Whiting-FDP Interface, section 3,
+requires zeros. The top drops ``cpl_data`` for a completion without data. At
+the top's ports only the cycle in which some completions leave changes, while
+reads hold the data macros or the data entries. The interface states no such
+timing and leaves the order of completions of different sources free, so no
+check of stated behaviour can see the mutant. It lowers the ``one_slice``
+request figure from 766 to 757, which Whiting-FDP Interface, section 10,
+states but does not require.
+
+From a start of zeros the ``credits`` run fails on read data in all four
+slices. A slot that is never marked taken is handed out twice, and the
+``credits`` and ``one_slice`` runs then fail on a reused ``mreq_`` tag.
+
+A check of the rule at the slice's ``cpl_`` port catches the mutant in the
+``credits`` and ``one_slice`` runs, as a trial on a copy of the testbench
+showed. The design's testbench may not reach inside the top's instances,
+though, and the slice has no testbench of its own, so the check is not part
+of it and the mutant stands as a weakness of the testbench.
 
 At the slice the new sweep catches bit 4 of one source's ``pool_held`` stuck
 at 0, and an inverted clock on one source's counter clock gate. Coverage
@@ -179,25 +211,37 @@ this RTL. Its survivors in the per-source counters lie in slices 1 to 3, whose
 traffic the sweep does not change, so the earlier sweep would have left them
 too.
 
-The survivors left are listed below with the reason no short test reaches them.
+The survivors left are listed below, each with the reason that the testbench
+does not catch it.
 
-==========================================  ====================================================
-Survivor                                    Reason
-==========================================  ====================================================
-Inverted clock of one source's counter      The source sweep covers slice 0 only, since all
-clock gate, in slice 1 (top level)          1,024 sources would exceed the runs' time budget.
-Released counter of one source of slice 3   The same.
-not reset
-Pool-held increment of one source of        The same.
-slice 2 (bit 2 inverted)
-Egress write-queue room and pair hit        The first only delays the first read of a flit, and
-                                            gaps between flits are allowed. The second was
-                                            counted zero times in every run.
-Extra header register-file reads            No output uses them.
-Bypass disabled (``idle_next`` stuck)       Costs throughput only and breaks no rule.
-Destination-queue pass rule                 A completion without data may pass a read in another
-(``ready``, ``plain_valid``)                queue, which the interface allows but does not require.
-==========================================  ====================================================
++-------------------------------------------+--------------------------------------------------------+
+| Survivor                                  | Reason                                                 |
++===========================================+========================================================+
+| Inverted clock of one source's counter    | The source sweep covers slice 0 only, since all 1,024  |
+| clock gate, in slice 1 (top level)        | sources would exceed the runs' time budget.            |
++-------------------------------------------+--------------------------------------------------------+
+| Released counter of one source of slice 3 | The same.                                              |
+| not reset                                 |                                                        |
++-------------------------------------------+--------------------------------------------------------+
+| Pool-held increment of one source of      | The same.                                              |
+| slice 2 (bit 2 inverted)                  |                                                        |
++-------------------------------------------+--------------------------------------------------------+
+| Egress write-queue room and pair hit      | The first only delays the first read of a flit, and    |
+|                                           | gaps between flits are allowed. The second was counted |
+|                                           | zero times in every run.                               |
++-------------------------------------------+--------------------------------------------------------+
+| Extra header register-file reads          | No output uses them.                                   |
++-------------------------------------------+--------------------------------------------------------+
+| Bypass disabled (``idle_next`` stuck)     | Costs throughput only and breaks no rule.              |
++-------------------------------------------+--------------------------------------------------------+
+| Destination-queue pass rule               | A completion without data may pass a read in another   |
+| (``ready``, ``plain_valid``)              | queue, which the interface allows but does not         |
+|                                           | require.                                               |
++-------------------------------------------+--------------------------------------------------------+
+| Has-data flag of response slot 42 never   | From the start of all ones it stays 1. Writes through  |
+| written (slice level)                     | the slot then change only completion timing at the     |
+|                                           | top's ports, and the top drops their ``cpl_data``.     |
++-------------------------------------------+--------------------------------------------------------+
 
 6. Gate-level runs
 ==================
