@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/ICGx* */HB*}]
+unset_dont_use [get_lib_cells */ICGx*]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 set report $::env(BUILD)/reports/global_route.txt
@@ -24,10 +24,14 @@ file delete $report
 # The routed slice of run 11 still had 329 slew misses at SS, most on
 # hold buffers driving long wires, and hold misses of 10 ps at FF. So slew
 # is repaired with a 20% margin before and after hold repair, and hold with
-# 20 ps.
+# 20 ps. The HB delay cells are offered to hold repair alone. Design repair
+# took them as wire buffers, four in a row on a counter gate's enable, and
+# setup at global route fell from -3.4 to -102.6 ps (run 12).
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 20 -max_buffer_percent 30 -verbose
+set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement -verbose

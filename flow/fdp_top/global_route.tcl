@@ -11,7 +11,7 @@ source $platform/setRC.tcl
 source $::env(FLOW_DIR)/fdp_top/wire_rc.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells {*/ICGx* */HB*}]
+unset_dont_use [get_lib_cells */ICGx*]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
 set report $::env(BUILD)/reports/global_route.txt
@@ -23,9 +23,12 @@ file delete $report
 # made once.
 # Margins as in the slice: slew 20% below the limit before and after hold
 # repair, so that hold buffers on long wires are sized too, and hold 20 ps.
+# The HB delay cells serve hold repair alone, as in the slice.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 20 -max_buffer_percent 30 -verbose
+set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement -verbose
