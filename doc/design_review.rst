@@ -279,3 +279,37 @@ on each of M3 and M5), the corridor counts of section 8.2, the channels of
 11.976 um, the IR-drop shares at the unchanged 50 um bump pitch and the
 egress macros with their halos inside the slice row were checked and found
 sound.
+
+6. Corridors of 57 um
+=====================
+
+The change to the corridors was worked through in the same way. Its case is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R16
+     - Whiting-FDP Specification, section 8.2 leaves 57% of a 48.9 um
+       corridor's tracks to pin access, power vias and slice pin drops. A
+       trial global route of the placed top, with a quarter of each layer
+       held back, ends with 43,172 overflows, most of them in the north
+       corridor between x 350 and 500 um and 700 and 850 um, where each
+       slice's 1,231 north pins drop into the rows that also hold the
+       repeaters of both slices of a side.
+     - Major
+     - Both corridors grow to 57 um. The outline becomes 1,141.9 by
+       227.6 um (5.0 to 1), and the same trial route ends with 26,248
+       overflows.
+     - Trial global route of the top placement run
+
+The outline (5.0 to 1), the slice origins and channels, which do not move
+along the row, the pin spans, which depend on the die width alone, and the
+corridor counts of section 8.2 were recomputed. The IR-drop shares were not
+recomputed for the taller die.

@@ -147,7 +147,7 @@ delay in ``shift``.
 
 The block was planned at about 920 by 184 um. The first synthesis showed it
 must grow, and the outline follows the measured cells (Whiting-FDP
-Specification, section 11). It is now 1,141.9 by 211.1 um. Its pins are
+Specification, section 11). It is now 1,141.9 by 227.6 um. Its pins are
 placed as follows.
 
 ==========================================  ===================================

@@ -34,7 +34,7 @@ Sustained request rate           at least 950 requests per 1,000 cycles, 1,000 m
 SRAMs                            24 (five in each slice, four in the top)
 Slice cells                      about 22,000 (estimate, to be replaced)
 Top cells                        about 16,000 plus about 10,000 repeaters (estimate, to be replaced)
-Outline                          1,141.9 by 211.1 um
+Outline                          1,141.9 by 227.6 um
 ===============================  ==============================================
 
 The names in the next table are used by the constraints, the flow and the
@@ -390,7 +390,7 @@ through a macro is an estimate.
 7.1 Outline
 -----------
 
-The outline is 1,141.9 by 211.1 um, a strip 5.4 times as long as it is tall.
+The outline is 1,141.9 by 227.6 um, a strip 5.0 times as long as it is tall.
 It lies between the link layer to the north and the memory fabric to the
 south, and neither neighbour gives ground. The slice's size follows from its
 cells (section 8.1) and the width of the centre region from the top's own
@@ -413,9 +413,11 @@ Margin                                     2.0         1,139.9 to 1,141.9
 
 The slice origins are rounded down to the M5 pitch, so that the slices' pins
 land on the top's tracks, and each channel is 11.98 um wide. From south to
-north the outline holds the south corridor of 48.9 um, the slice row of
-113.4 um and the north corridor of 48.9 um, each corridor including the core
-margin of 1.08 um at the edge.
+north the outline holds the south corridor of 57.0 um, the slice row of
+113.4 um and the north corridor of 57.2 um, each corridor including the core
+margin of 1.08 um at the edge. The corridors were 48.9 um high until a trial
+global route of the top overflowed in the north corridor over S1 and S2
+(section 8.2).
 
 7.2 Slices
 ----------
@@ -431,7 +433,7 @@ MY because their pins are on M4 along one vertical edge.
 ------------------------
 
 ASAP7's M7 runs vertically, and the top cannot route a bus east to west over a
-slice. The buses run in two corridors of about 48 um north and south of the
+slice. The buses run in two corridors of about 57 um north and south of the
 slice row, which also hold their repeaters, spare cells and free sites for the
 ECO. The north corridor carries the ingress bus (write data shared by the two
 slices of a side, and a header lane for each slice) and one completion bus a
@@ -521,15 +523,15 @@ about 24,600 um2 of slice core at 54%, so the slice and the outline grow
 8.2 Corridor tracks
 -------------------
 
-A corridor of 48.9 um offers the horizontal tracks below.
+A corridor of 57.0 um offers the horizontal tracks below.
 
 =========  ========================================  ==========
 Layer      Pitch                                     Tracks
 =========  ========================================  ==========
-M2         six signal tracks a 0.27 um row           1,086
-M4         0.048 um                                  1,018
-M6         0.064 um                                  763
-Total                                                2,867
+M2         six signal tracks a 0.27 um row           1,266
+M4         0.048 um                                  1,186
+M6         0.064 um                                  890
+Total                                                3,342
 =========  ========================================  ==========
 
 The fullest point of each corridor is just west or east of the centre region.
@@ -550,11 +552,18 @@ Reset                                               1
 Total                                               1,206      1,225
 ==================================================  =========  =========
 
-About 43% of the tracks are used. The rest covers the via stacks of the power
+About 37% of the tracks are used. The rest covers the via stacks of the power
 grid, pin access to the repeaters and the drops to the slice pins. These
 counts hold only where a corridor carries the buses and their repeaters
 alone. Logic placed in a corridor takes most of M2 and part of M4 for its own
 wiring, and the corridor then overflows (section 8.9).
+
+At 48.9 um, with 43% of the tracks used by the buses, a trial global route
+of the placed top with a quarter of each layer held back still overflowed
+in the north corridor over the inner halves of S1 and S2, where the slices'
+pin drops and the repeaters of both slices of a side meet. The corridors
+were raised to 57 um, which keeps the outline at 5.0 to 1 and brought the
+same trial route from 43,172 to 26,248 overflows.
 
 8.3 Egress buffer
 -----------------
@@ -684,15 +693,14 @@ Scan swap of its 12,189 flops, 0.07 um2 each        853
 Centre logic after scan                             7,448
 Region at the slice row's height, 200 by 113.4 um   22,680
 Left beside the egress buffer                       13,485, 55% used
-With the corridor stretches above and below         33,045, 23% used
+With the corridor stretches above and below         36,325, 21% used
 ==================================================  ==================
 
 At the planned width of 106 um the egress buffer left almost nothing beside
 it, and about 34,000 cells of the unpacking and packing logic were placed in
 the north corridor over S1 and S2, at up to 58% density in the path of every
 bus. A region of 200 um keeps the logic's own wiring out of the corridors
-over the slices, and keeps the outline at 5.4 to 1, within the strip of
-about 5 to 1. A wider region lengthens the corridor runs to the far slices
+over the slices. With the corridors of section 8.2 the outline is 5.0 to 1. A wider region lengthens the corridor runs to the far slices
 (section 8.8).
 
 9. Timing budgets

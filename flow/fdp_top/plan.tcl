@@ -20,7 +20,7 @@ set west_strip    20.0
 set channel       12.0
 set centre_region 200.0
 set east_margin   2.0
-set corridor      48.9
+set corridor      57.0
 
 # Slice origins
 # A slice's M5 pins land on the top's M5 tracks when its origin is a multiple
