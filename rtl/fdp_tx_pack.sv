@@ -625,8 +625,10 @@ module fdp_tx_pack
     end
   end
 
+  // The head's payload registers have no reset, so tx_sof is qualified by
+  // the head's valid to be known from the reset on.
   assign tx_valid = head_valid && core_ready;
-  assign tx_sof   = head_sof;
+  assign tx_sof   = head_sof && head_valid;
 
   for (genvar j = 0; j < 4; j++) begin : g_tx_slot
     assign tx_data[128*j +: 128] = head_data[128*j +: 128] & {128{head_keep[j]}};
