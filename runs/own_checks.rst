@@ -41,6 +41,18 @@ reset of ``mreq_write`` in ``fdp_mem_arb`` removed
     FAIL mreq_write                                       unknown on 1402 of 9557 cycles, first at 6000, clk cycle 6
     FAIL: fdp_top four-state, 1 targets missed
 
+Run again on the RTL of commit aeab72a, the check failed::
+
+    FAIL tx_sof                                           unknown on 1200 of 9557 cycles, first at 6000, clk cycle 6
+    FAIL: fdp_top four-state, 1 targets missed
+
+The same failure came on the RTL of the merge that joined the check to the
+design (931c028), and not on the RTL of the check's own line, whose packer
+reset its ``tx_sof`` register. Commit 56aa3e2 had made the packer's output
+register the head of the link stage, and its payload registers, ``tx_sof``'s
+among them, have no reset. Commit 311a531 qualifies ``tx_sof`` by the head's
+valid, and the check passes its 12 targets on that RTL.
+
 2. Cell mix
 ===========
 
