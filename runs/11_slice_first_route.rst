@@ -74,7 +74,7 @@ pin. It took 95 minutes on eight threads and nine rounds (27,802, 5,547,
 The worst setup path is the one of the clock tree stage: 918 ps of logic
 from ``u_in/head_entry[0]`` through the counter read into
 ``u_check/s2_pool_held[4]``, launched at 435.9 ps and captured at 318.8 ps.
-``fdp_slice_final.png`` is the routed slice.
+``fdp_slice_final.png`` showed the routed slice of this run, and shows run 12's since.
 
 4 Sign-off
 ==========

@@ -23,6 +23,7 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 10   ``fdp_slice``, early sign-off       global rt.   n/a         n/a        n/a     n/a       n/a    5 checks pass
 11   ``fdp_slice``, counters in place    final        -89.7       -1.275     -10.5   0         0      66,884 cells, 58.2%
 11b  ``fdp_slice``, clock balance        global rt.   -58.4       -0.49      +0.6    0         n/a    tree +399 buffers
+12   ``fdp_slice``, run 11 fixes         final        -62.5       -1.332     -4.3    0         0      76,463 cells, 62.8%
 20   ``fdp_top``, centre region 200 um   placement    +15.7       0          n/a     122,079   n/a    116,198 cells, 51.6%
 21   ``fdp_top``, chains and tree        clock tree   -1,122.6    n/a        -1,104  n/a       n/a    4 chains, 12,759 flops
 22   ``fdp_top``, tree on slice views    clock tree   -60.2       -4.62      +7.7    n/a       n/a    3,598 hold buffers
@@ -35,6 +36,7 @@ Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``07_slice_port_buffers.rst``, ``08_slice_clock_tree.rst``,
 ``09_slice_route.rst``, ``10_slice_early_signoff.rst``,
 ``11_slice_first_route.rst`` (with 11b in its section 5),
+``12_slice_second_route.rst``,
 ``20_top_centre_region.rst``, ``21_top_chains_clock_tree.rst``,
 ``22_top_clock_tree.rst``, ``23_top_corridors.rst``. Run 20's
 overflow is that of a trial global route of five rounds with the clock nets
@@ -44,7 +46,7 @@ of the placement report's trial route of ten rounds, and its slack is read
 on the M4 to M7 wire estimate that it placed with.
 
 From run 08 on, the clock is propagated and hold is the worst hold slack at
-FF; run 11's are the sign-off command's on its own extraction, and its DRC
+FF; run 11's and run 12's are the sign-off command's on its own extraction, and its DRC
 count is the sign-off DRC's (the detailed router also ended with no marker);
 run 09's figures are on global-route parasitics, and its DRC count is the
 detailed router's open markers when it stopped at 70% of its first round. Run 06's
