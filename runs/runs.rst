@@ -28,6 +28,7 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 21   ``fdp_top``, chains and tree        clock tree   -1,122.6    n/a        -1,104  n/a       n/a    4 chains, 12,759 flops
 22   ``fdp_top``, tree on slice views    clock tree   -60.2       -4.62      +7.7    n/a       n/a    3,598 hold buffers
 23   ``fdp_top``, M4-M7 RC, 57 um        placement    +8.4        0          n/a     26,248    n/a    106,328 cells, 47.3%
+24   ``fdp_top``, chains and tree        clock tree   -2.3        -0.011     +6.2    n/a       n/a    545 hold buffers
 ===  ==================================  ===========  ==========  =========  ======  ========  =====  ======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
@@ -38,7 +39,8 @@ Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``11_slice_first_route.rst`` (with 11b in its section 5),
 ``12_slice_second_route.rst``,
 ``20_top_centre_region.rst``, ``21_top_chains_clock_tree.rst``,
-``22_top_clock_tree.rst``, ``23_top_corridors.rst``. Run 20's
+``22_top_clock_tree.rst``, ``23_top_corridors.rst``,
+``24_top_clock_tree_route.rst``. Run 20's
 overflow is that of a trial global route of five rounds with the clock nets
 left out, and run 21 stopped before timing repair, because the slice's views
 from global placement carry no clock tree latency. Run 23's overflow is that

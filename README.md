@@ -15,17 +15,24 @@ SRAMs. The specification is in `doc/` (start with `doc/specification.rst` and
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the model checks,
-the constraints and the flow exist at full size. The slice is routed to GDS
-from committed scripts and has had its first full sign-off run (run 11, commit
-3817802 with the fill fix of the next commit): 21 checks pass, DRC and LVS
-among them, and seven fail; the gate-level runs have passed since, and the
-other six stand in `signoff/pending`. The top is
-placed within the clock period on a 200 um centre region (run 20, commit
-185b4a6) but not yet routable, its scan chains are stitched (run 21), and a
-first clock tree on the routed slice's views ends at -60.2 ps and +7.7 ps of
-hold (run 22); its routing and sign-off run, and the a1 ECO, do not exist
-yet. Bench and mutant figures come from sign-off runs on the testbench of commit 2167795.
-`runs/runs.rst` lists every run with its record.
+the constraints and the flow exist at full size, and the RTL is frozen (see
+below). The slice is routed to GDS from committed scripts and has had its
+second full sign-off run (run 12: layout of commit b40fb01, sign-off at
+commit 6f03d3c): 22 checks pass, among them the RTL comparison, DRC, LVS,
+IR drop and the gate-level runs, and setup at SS, hold at FF, data slew and
+port skew stay open in `signoff/pending`. The top is placed on 57 um
+corridors with a signal wire estimate of M4 to M7 (run 23, commit 7af1560),
+and its clock tree on the routed slice's views ends at -2.3 ps and +6.2 ps
+of hold (run 24); its detailed routing, GDS and sign-off run, flat timing
+and skew across the hierarchy, and the a1 ECO do not exist yet. Bench,
+coverage and mutant figures come from run 12's sign-off on the testbench of
+commit ce93c0b. `runs/runs.rst` lists every run with its record.
+
+## RTL freeze
+
+The RTL is frozen at commit 311a531 (the slice's RTL has not changed since
+commit aeab72a). From then on an RTL change needs a reason from a sign-off
+report, a review or a failing test, and its commit states it.
 
 Targets against measured results:
 
@@ -34,21 +41,21 @@ Targets against measured results:
 | Requests on `mreq_` in the workload | at least 950 per 1,000 cycles | 1,000 | bench run `workload` |
 | Ingress slot to `mreq_` | at most 10 cycles | 10 | bench run `latency` |
 | One slice alone | stated | 766 requests, 281 read completions per 1,000 cycles | bench run `one_slice` |
-| Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | `signoff run --only bench,coverage` |
-| Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | `signoff run --only mutants` |
-| Core clock, slice | 1.0 GHz at SS with OCV | -89.7 ps, TNS -1.275 ns on extracted parasitics; -58.4 ps at global route with the clock balance | runs 11, 11b (open) |
-| Core clock, top | 1.0 GHz at SS with OCV | +15.7 ps after placement (ideal clock, TNS 0); -60.2 ps, TNS -4.62 ns after its first clock tree | runs 20, 22 (open) |
-| Hold at FF | met with 5 ps uncertainty | slice -10.5 ps on 10 scan paths | run 11 (open) |
-| Skew 100 ps | across the hierarchy | slice alone 104.4 ps; not measured across the hierarchy | `skew-fdp_slice` (open) |
-| Clock slew 60 ps at TT | met | slice 117.6 ps on 21 registers | run 11 (open) |
-| Max transition on data nets | 90 ps | slice 329 pins over at SS, worst 190.8 ps | run 11 (open) |
-| Slice utilization | 54% | 52.9% placed (run 07 outline), 58.2% routed | runs 07, 11 |
-| SLVT share | at most 32% of cells per level | slice 12.1% (routed), top 7.5% (placed, run 06) | runs 11, 06 |
-| Hold buffers | under 8% of cell area per level | slice 3.42% (routed) | `own_checks.rst` |
-| Cells | about 22,000 a slice, 16,000 top | 50,868 a slice, 46,437 top (synthesis); size bars 66,000 and 48,000 | runs 11, 06 |
-| Outline | strip about 5:1 | 1,141.9 by 211.1 um (5.4:1); slice 224.0 by 113.4 um | run 20 |
-| Static IR drop | 0.8% slice, 1.2% top | slice 1.26% VDD, 1.31% VSS | run 11 (open) |
-| DRC, LVS | clean | slice clean | run 11 |
+| Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 12 sign-off; `signoff run --only bench,coverage` on the top |
+| Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 12 sign-off; `signoff run --only mutants` on the top |
+| Core clock, slice | 1.0 GHz at SS with OCV | -62.5 ps, 61 endpoints, TNS -1.332 ns on extracted parasitics | run 12 (open) |
+| Core clock, top | 1.0 GHz at SS with OCV | +8.4 ps after placement (ideal clock, TNS 0); -2.3 ps, TNS -10.8 ps after its clock tree | runs 23, 24 (open) |
+| Hold at FF | met with 5 ps uncertainty | slice -4.3 ps on 5 paths into the data macros; top +6.2 ps after its clock tree | runs 12, 24 (open) |
+| Skew 100 ps | across the hierarchy | slice alone 132.6 ps; not measured across the hierarchy | `skew-fdp_slice` on run 12 (open) |
+| Clock slew 60 ps at TT | met | slice 37.9 ps | run 12 |
+| Max transition on data nets | 90 ps | slice 97 pins over at SS, worst 157.1 ps | run 12 (open) |
+| Slice utilization | 54% | 52.9% placed (run 07 outline), 62.8% routed | runs 07, 12 |
+| SLVT share | at most 32% of cells per level | slice 11.0% (routed), top 7.6% (placed) | runs 12, 23 |
+| Hold buffers | under 8% of cell area per level | slice 10.95% (routed) | `check-cells-fdp_slice` on run 12 (open) |
+| Cells | about 22,000 a slice, 16,000 top | 50,285 a slice (synthesis), 76,463 routed; top 46,437 (synthesis), 106,328 placed; size bars 66,000 and 48,000 | runs 12, 06, 23 |
+| Outline | strip about 5:1 | 1,141.9 by 227.6 um (5.0:1); slice 224.0 by 113.4 um | runs 23, 12 |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.62% VDD, 0.66% VSS | run 12 |
+| DRC, LVS | clean | slice clean | run 12 |
 | a1 ECO | within 2% of instances per level | not started | open |
 
 ## Closed and open
@@ -60,30 +67,30 @@ both levels), the constraints of both levels in both modes, synthesis,
 floorplan, macro placement, power grid, scan and placement of both levels
 from committed scripts, and the top's register stages on its long paths (run
 06). The slice is built from RTL to GDS and its views by `make route`: scan
-chains by location, clock tree with hold repair, global and detailed route
-with no marker, fill, final database and GDS. Its full sign-off run passes
-DRC, LVS, equivalence, crossings, routing, the power grid, the constraints,
-bench, coverage and mutants, and the gate-level runs pass on its netlists
-since the bench takes power-on as a core reset. The own scan shift simulation passes through the
-routed slice's four chains, and its cell mix meets the SLVT and hold-buffer
-targets (`runs/own_checks.rst`).
+chains by location, clock tree with its SRAMs on the register tree and hold
+repair, global and detailed route with no marker, fill, final database and
+GDS. Its full sign-off run (run 12) passes the RTL comparison, equivalence,
+DRC, LVS, crossings, routing, the power grid, static IR drop, clock slew,
+the constraints, bench, coverage, mutants and the gate-level runs. The own
+four-state simulation passes on the RTL of commit 311a531, the scan shift
+simulation passes through the routed slice's four chains, and its SLVT share
+is met (`runs/own_checks.rst`).
 
 Open, at the slice (every item is a row of `signoff/pending`): setup at SS
-(-89.7 ps, the stage-2 registers behind their clock gate are clocked about
-117 ps early; `flow/clock_balance.tcl`, now part of the clock tree stage,
-brings global route to -58.4 ps, run 11b, whose detailed route had not
-finished); hold on 10 scan paths (-10.5 ps at FF); data and clock slews; the
-clock skew of 104.4 ps; static IR drop of 1.26% against 0.8%, which needs
-denser straps over the check tables; and the RTL
-comparison of the completion buffer, whose pointers can read past its
-five-entry arrays in unreachable states. At the top: its congestion (122,079
-overflows in a five-round trial global route of run 20, against 163,084 in
-run 06, now mostly over the slices' pin rows, where only M7 is open to the
-top), its clock tree (run 22 leaves the egress macros' clock pins 540 ps
-after the earliest register, and 4,286 slew violators), routing, GDS and sign-off run; placement regions that hold the centre units inside the wider centre region (design review R14 and R15); flat timing and skew across the hierarchy; RTL
-freeze; and the a1 ECO. The cell counts are about twice the plan's estimates,
-because the 512-bit buses are registered at every boundary (runs 01 and 06);
-the outline was enlarged to suit while keeping the strip near 5:1.
+(-62.5 ps on the reset fan-out to the counters' clock-gate enables and on
+the completion buffer's select into `cpl_data`); hold at FF (-4.3 ps on five
+paths into the data macros); 97 data pins over 90 ps at SS; port skew of
+80 ps at ingress entry 0; clock skew of 132.6 ps; and hold buffers at 10.95%
+of the cell area, after hold repair with a 20 ps margin. At the top: its
+global route on the new corridors (run 24), detailed route, GDS and sign-off
+run; placement regions that hold the centre units inside the centre region
+(design review R14 and R15; a first region diverged in global placement,
+run 23); flat timing, scan shift and skew across the hierarchy; and the a1
+ECO. The top's placement of runs 23 and 24 was synthesised before commit
+311a531, which changes one gate on `tx_sof`. The cell counts are about twice
+the plan's estimates, because the 512-bit buses are registered at every
+boundary (runs 01 and 06); the outline was enlarged to suit while keeping
+the strip near 5:1.
 
 ## Tools
 
@@ -99,7 +106,9 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan and scan target check |
 | `make place` | Both levels from RTL through placement, with cell counts, timing reports and pictures under `build/` |
-| `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (about 3 hours on eight threads) |
+| `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (about 2.5 hours on eight threads in run 12, 86 minutes of it in detailed route) |
+| `make top` | `make route`, then the top through scan chains, clock tree, global and detailed route, fill, final database and GDS on the routed slice's views (not yet run to the end) |
+| `make signoff` | `make top`, then the sign-off command on both levels and the own checks; fails at the end if any of them failed |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
 | `make own-checks` | The project's own checks on the final views: four-state reset simulation, SLVT and hold-buffer share, scan shift through every chain, clock skew and flat timing across the levels (`make fourstate`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
 
