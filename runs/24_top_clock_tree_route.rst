@@ -45,3 +45,16 @@ across the hierarchy was not measured.
 The global route stage repaired slew and capacitance (3,367 buffers in
 1,702 nets) and hold with its 20 ps margin (4,484 hold buffers for 7,979
 endpoints) on placement parasitics before routing.
+
+The route itself did not end within the session. After pin access it ran
+nine rounds of rip-up and reroute in about 70 minutes on six threads
+without removing its overflow, then took the non-default rules off the
+clock nets and started the rounds again::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_regs
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk
+
+It was stopped there, with no overflow count, timing report or database,
+so the top's congestion with a sixth of each layer held back is not yet
+known. The trial route of run 23 had left 26,248 overflows with a quarter
+held back.

@@ -23,8 +23,10 @@ IR drop and the gate-level runs, and setup at SS, hold at FF, data slew and
 port skew stay open in `signoff/pending`. The top is placed on 57 um
 corridors with a signal wire estimate of M4 to M7 (run 23, commit 7af1560),
 and its clock tree on the routed slice's views ends at -2.3 ps and +6.2 ps
-of hold (run 24); its detailed routing, GDS and sign-off run, flat timing
-and skew across the hierarchy, and the a1 ECO do not exist yet. Bench,
+of hold (run 24). Its global route did not remove the overflow in nine
+rounds and was stopped unfinished; its detailed routing, GDS and sign-off
+run, flat timing and skew across the hierarchy, and the a1 ECO do not exist
+yet. Bench,
 coverage and mutant figures come from run 12's sign-off on the testbench of
 commit ce93c0b. `runs/runs.rst` lists every run with its record.
 
@@ -82,8 +84,8 @@ the completion buffer's select into `cpl_data`); hold at FF (-4.3 ps on five
 paths into the data macros); 97 data pins over 90 ps at SS; port skew of
 80 ps at ingress entry 0; clock skew of 132.6 ps; and hold buffers at 10.95%
 of the cell area, after hold repair with a 20 ps margin. At the top: its
-global route on the new corridors (run 24), detailed route, GDS and sign-off
-run; placement regions that hold the centre units inside the centre region
+congestion, which nine rounds of global route on the new corridors did not
+remove (run 24), detailed route, GDS and sign-off run; placement regions that hold the centre units inside the centre region
 (design review R14 and R15; a first region diverged in global placement,
 run 23); flat timing, scan shift and skew across the hierarchy; and the a1
 ECO. The top's placement of runs 23 and 24 was synthesised before commit
