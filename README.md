@@ -26,15 +26,8 @@ and its clock tree on the routed slice's views ends at -2.3 ps and +6.2 ps
 of hold (run 24). Its global route did not remove the overflow in nine
 rounds and was stopped unfinished; its detailed routing, GDS and sign-off
 run, flat timing and skew across the hierarchy, and the a1 ECO do not exist
-yet. Bench,
-coverage and mutant figures come from run 12's sign-off on the testbench of
-commit ce93c0b. `runs/runs.rst` lists every run with its record.
-
-## RTL freeze
-
-The RTL is frozen at commit 311a531 (the slice's RTL has not changed since
-commit aeab72a). From then on an RTL change needs a reason from a sign-off
-report, a review or a failing test, and its commit states it.
+yet. Bench, coverage and mutant figures come from run 12's sign-off on the
+testbench of commit ce93c0b. `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
 
@@ -59,6 +52,12 @@ Targets against measured results:
 | Static IR drop | 0.8% slice, 1.2% top | slice 0.62% VDD, 0.66% VSS | run 12 |
 | DRC, LVS | clean | slice clean | run 12 |
 | a1 ECO | within 2% of instances per level | not started | open |
+
+## RTL freeze
+
+The RTL is frozen at commit 311a531 (the slice's RTL has not changed since
+commit aeab72a). From then on an RTL change needs a reason from a sign-off
+report, a review or a failing test, and its commit states it.
 
 ## Closed and open
 
