@@ -35,6 +35,17 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# Clock wires at the normal spacing
+# With the root nets' double spacing kept, the router gave up the rule on
+# one clock net after ten rounds (GRT-0273) and started its rounds again, a
+# second time on an APB clock net, and had not finished after 21 rounds
+# (run 26). The rule is taken off every net before routing, as in the slice.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route
 # A sixth of every layer is held back for the detailed router, as in the
 # slice. Overflow that remains after ten rounds is written to the report,
