@@ -33,6 +33,7 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 25   ``fdp_top``, density 0.45, routab.  placement    -23.9       -0.230     n/a     18,022    n/a     117,909 cells, 48.0%
 26   ``fdp_top``, completion merge       global rt.   -280.8      -726       -45.9   1,592     n/a     127,375 cells
 26b  ``fdp_top``, V3 at 0.62             clock tree   -32.2       -0.288     -117.4  870       n/a     98,216 cells placed
+28   ``fdp_top``, tree by branches       clock tree   -256.1      -0.256     +8.4    n/a       n/a     105,763 cells
 ===  ==================================  ===========  ==========  =========  ======  ========  ======  =======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
@@ -45,7 +46,8 @@ Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``20_top_centre_region.rst``, ``21_top_chains_clock_tree.rst``,
 ``22_top_clock_tree.rst``, ``23_top_corridors.rst``,
 ``24_top_clock_tree_route.rst``, ``25_top_placement_density.rst``,
-``26_top_completion_merge.rst``. Run 20's
+``26_top_completion_merge.rst``, ``27_top_first_route.rst``,
+``28_top_clock_branches.rst``. Run 20's
 overflow is that of a trial global route of five rounds with the clock nets
 left out, and run 21 stopped before timing repair, because the slice's views
 from global placement carry no clock tree latency. Run 23's overflow is that
@@ -55,6 +57,8 @@ slack is the repair's own figure on the extracted wires before rerouting,
 run 26's figures are on global route parasitics with the resistance-aware
 route, and 26b's overflow is that of its placement's trial route,
 and its DRC count is the detailed router's markers after its first round.
+Run 28's setup figure is one scan path that neither sign-off mode times
+at 1 GHz.
 
 From run 08 on, the clock is propagated and hold is the worst hold slack at
 FF; run 11's and run 12's are the sign-off command's on its own extraction, and its DRC

@@ -57,6 +57,25 @@ foreach pin [concat $sram_clocks $slice_clocks] {
   $pin disconnect
 }
 
+# Configuration stages off the tree
+# Each slice's configuration stage sits on the north edge above its slice,
+# up to 560 um from the centre. The tree builder splits its sinks between
+# branches by count, so these few were reached from the far side of the
+# centre through up to nine repeaters and clocked 830 ps after the centre's
+# registers (run 26). Each stage's registers and clock gate go on a net of
+# their own, which a repeated line of its own drives once the tree stands.
+set stage_clocks [dict create]
+foreach iterm [$clock_port_net getITerms] {
+  if {[regexp {^g_slice\\?\[([0-3])\\?\]\.u_cfg_stage\.} [[$iterm getInst] getName] -> slice]} {
+    dict lappend stage_clocks $slice $iterm
+  }
+}
+dict for {slice pins} $stage_clocks {
+  foreach pin $pins {
+    $pin disconnect
+  }
+}
+
 # Register tree
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on
 # M5 at about 19.
@@ -87,20 +106,23 @@ proc pin_x {iterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-# Buffers every repeater_step from x_from to x_to at branch_y, driven from
-# net; returns the net of the last buffer
-proc repeated_line {net x_from x_to} {
+# Buffers every repeater_step from x_from to x_to on row y, driven from net
+# and named after prefix; returns the net of the last buffer
+proc repeated_line {net x_from x_to {prefix slice_clock} {y ""}} {
   global block buffer_master repeater_step branch_y branch_count
+  if {$y eq ""} {
+    set y $branch_y
+  }
   set length [expr {abs($x_to - $x_from)}]
   set steps [expr {max(1, int(ceil(double($length) / $repeater_step)))}]
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$x_from + ($x_to - $x_from) * $step / $steps}]
-    set buffer [odb::dbInst_create $block $buffer_master slice_clock_buffer_$branch_count]
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_$branch_count]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block slice_clock_net_$branch_count]
+    set net [odb::dbNet_create $block ${prefix}_net_$branch_count]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $branch_y
+    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] $y
     $buffer setPlacementStatus PLACED
     incr branch_count
   }
@@ -118,6 +140,54 @@ foreach {outer inner} [concat [lrange $by_x 0 1] [lreverse [lrange $by_x 2 3]]] 
   $inner_pin connect [repeated_line $trunk $middle $inner_x]
 }
 
+# Configuration stage lines
+# A line from the clock pin along the stage's row to the middle of its
+# registers, then a leaf buffer for the registers and one behind the clock
+# gate for the registers it gates, so that both groups are two stages from
+# the line's end.
+dict for {slice pins} $stage_clocks {
+  set x_sum 0
+  set y_sum 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set stage_x [expr {$x_sum / [llength $pins]}]
+  set stage_y [expr {$y_sum / [llength $pins]}]
+  set line [repeated_line $clock_port_net $root_x $stage_x stage${slice}_clock $stage_y]
+  set leaf [odb::dbInst_create $block $buffer_master stage${slice}_clock_leaf]
+  [$leaf findITerm A] connect $line
+  set leaf_net [odb::dbNet_create $block stage${slice}_clock_leaf_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm Y] connect $leaf_net
+  $leaf setLocation $stage_x $stage_y
+  $leaf setPlacementStatus PLACED
+  foreach pin $pins {
+    set inst [$pin getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $pin connect $line
+      set gated [[$inst findITerm GCLK] getNet]
+      set gate_buffer [odb::dbInst_create $block $buffer_master stage${slice}_clock_gated]
+      set gate_net [odb::dbNet_create $block stage${slice}_clock_gated_net]
+      $gate_net setSigType CLOCK
+      foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $gate_net
+        }
+      }
+      [$gate_buffer findITerm A] connect $gated
+      [$gate_buffer findITerm Y] connect $gate_net
+      set box [$inst getBBox]
+      $gate_buffer setLocation [$box xMax] [$box yMin]
+      $gate_buffer setPlacementStatus PLACED
+    } else {
+      $pin connect $leaf_net
+    }
+  }
+}
+
 # Legal placement of the tree buffers
 detailed_placement
 estimate_parasitics -placement
@@ -129,8 +199,26 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 
-# Mean late arrival at the top's core register clock pins and the slices'
-# clock pins
+# One BUFx2 between net and loads, named after prefix, placed at x y
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_count 0
+proc delay_stage {net loads prefix x y} {
+  global block delay_master delay_count
+  set buffer [odb::dbInst_create $block $delay_master ${prefix}_$delay_count]
+  set delayed [odb::dbNet_create $block ${prefix}_net_$delay_count]
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  foreach load $loads {
+    $load disconnect
+    $load connect $delayed
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr delay_count
+}
+
+# Mean late arrival at a set of clock pins
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -138,65 +226,143 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
-set register_pins {}
-set slice_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match SDF* $master]} {
-    lappend register_pins $pin
-  } elseif {$master eq "fdp_slice"} {
-    lappend slice_pins $pin
+
+# Branch of a load on the clock port's net, by the name of its instance
+proc branch_of {name} {
+  if {[regexp {^(slice_clock_buffer|slices_delay)_} $name]} {
+    return slices
   }
+  if {[regexp {^stage([0-3])_(clock_buffer|delay)_} $name -> slice]} {
+    return stage$slice
+  }
+  return registers
 }
 
-# Balance
-# The later side waits for the other behind a chain of BUFx2 at its root:
-# the register tree when the slices' registers are late by their own tree,
-# the slice branch when they are early. A stage is added while the gap is
-# more than half the delay that the last stage gave.
-report_worst_slack -max -digits 1
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set delay_count 0
-set stage_delay 0.0
-set registers [mean_arrival $register_pins]
-set slices [expr {[mean_arrival $slice_pins] + $slice_latency}]
-set delayed [expr {$slices > $registers ? "registers" : "slices"}]
-set previous [expr {abs($slices - $registers)}]
-for {set round 0} {$round < 16} {incr round} {
-  set registers [mean_arrival $register_pins]
-  set slices [expr {[mean_arrival $slice_pins] + $slice_latency}]
-  set gap [expr {$delayed eq "registers" ? $slices - $registers : $registers - $slices}]
-  utl::report [format "Mean register clock arrival %.1f ps, slices' registers %.1f ps" $registers $slices]
-  if {$delay_count > 0} {
-    set stage_delay [expr {$previous - $gap}]
-  }
-  if {$gap < $stage_delay / 2} {
-    break
-  }
-  set loads {}
-  foreach iterm [$clock_port_net getITerms] {
-    set branch [regexp {^(slice_clock_buffer|slices_delay)_} [[$iterm getInst] getName]]
-    if {[$iterm isInputSignal] && $branch == ($delayed eq "slices")} {
-      lappend loads $iterm
+# Clock pins of each branch: the top's own registers in the centre, each
+# configuration stage's registers, and the slices' clock pins, whose
+# registers follow by the slice's own latency
+set branch_pins [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {$master eq "fdp_slice"} {
+    dict lappend branch_pins slices $pin
+  } elseif {[string match SDF* $master]} {
+    if {[regexp {^g_slice\[([0-3])\]\.u_cfg_stage\.} [get_property $cell full_name] -> slice]} {
+      dict lappend branch_pins stage$slice $pin
+    } else {
+      dict lappend branch_pins registers $pin
     }
   }
-  set buffer [odb::dbInst_create $block $delay_master ${delayed}_delay_$delay_count]
-  set net [odb::dbNet_create $block ${delayed}_delay_net_$delay_count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $clock_port_net
-  [$buffer findITerm Y] connect $net
-  foreach load $loads {
-    $load disconnect
-    $load connect $net
+}
+proc branch_arrival {branch} {
+  global branch_pins slice_latency
+  set arrival [mean_arrival [dict get $branch_pins $branch]]
+  if {$branch eq "slices"} {
+    set arrival [expr {$arrival + $slice_latency}]
   }
-  set box [[[lindex $loads 0] getInst] getBBox]
-  $buffer setLocation [$box xMin] [$box yMax]
-  $buffer setPlacementStatus PLACED
-  incr delay_count
-  set previous $gap
+  return $arrival
+}
+
+# Gated branches
+# The tree builder balances a clock gate's branch against the free registers
+# only roughly, and left the skid buffer's 512 registers 100 ps ahead of
+# the rest (run 28). Each gate whose registers are more than 15 ps early on
+# the mean of the top's registers gets BUFx2 stages ahead of its clock pin.
+
+# Clock gate above a register clock pin, or "" for a free register
+proc gate_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set top_pins [dict get $branch_pins registers]
+set gated [dict create]
+foreach pin $top_pins {
+  set gate [gate_of $pin]
+  if {$gate ne ""} {
+    dict lappend gated $gate $pin
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  set target [mean_arrival $top_pins]
+  set added 0
+  dict for {gate pins} $gated {
+    set gap [expr {$target - [mean_arrival $pins]}]
+    if {$gap <= 15.0} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set box [$gate getBBox]
+    for {set stage 0} {$stage < max(1, int($gap / 20.0))} {incr stage} {
+      delay_stage [$clock_pin getNet] [list $clock_pin] gate_delay [$box xMin] [$box yMin]
+      incr added
+    }
+    utl::report [format "%s: registers %.1f ps early" [$gate getName] $gap]
+  }
+  if {$added == 0} {
+    break
+  }
+  detailed_placement
   estimate_parasitics -placement
 }
-utl::report "$delay_count delay buffers ahead of the $delayed"
+utl::report "$delay_count delay buffers ahead of clock gates"
+
+# Balance
+# Every branch but the latest waits behind a chain of BUFx2 at its root,
+# while it is more than 10 ps (half a stage at SS) early, with one stage
+# for every 25 ps of the gap in each round.
+report_worst_slack -max -digits 1
+for {set round 0} {$round < 40} {incr round} {
+  set arrivals [dict create]
+  dict for {branch pins} $branch_pins {
+    dict set arrivals $branch [branch_arrival $branch]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  utl::report "Round $round: [join [lmap {branch arrival} $arrivals {format "%s %.1f" $branch $arrival}] {, }] ps"
+  set added 0
+  dict for {branch arrival} $arrivals {
+    if {$latest - $arrival <= 10.0} {
+      continue
+    }
+    set prefix [expr {$branch eq "registers" ? "registers_delay" : ($branch eq "slices" ? "slices_delay" : "${branch}_delay")}]
+    for {set stage 0} {$stage < max(1, int(($latest - $arrival) / 25.0))} {incr stage} {
+      set loads {}
+      foreach iterm [$clock_port_net getITerms] {
+        if {[$iterm isInputSignal] && [branch_of [[$iterm getInst] getName]] eq $branch} {
+          lappend loads $iterm
+        }
+      }
+      set box [[[lindex $loads 0] getInst] getBBox]
+      delay_stage $clock_port_net $loads $prefix [$box xMin] [$box yMax]
+    }
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+utl::report "$delay_count delay buffers in all"
 detailed_placement
 estimate_parasitics -placement
 
