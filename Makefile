@@ -37,6 +37,8 @@ CTS_SOURCES_fdp_slice   = flow/clock_balance.tcl flow/sram_clocks.tcl
 CTS_SOURCES_fdp_top     = flow/sram_clocks.tcl
 GLOBAL_ROUTE_fdp_slice  = flow/global_route.tcl
 GLOBAL_ROUTE_fdp_top    = flow/fdp_top/global_route.tcl
+ROUTE_fdp_slice         = flow/route.tcl
+ROUTE_fdp_top           = flow/fdp_top/route.tcl
 FINAL_fdp_slice         = flow/final.tcl
 FINAL_fdp_top           = flow/fdp_top/final.tcl
 CORNERS_fdp_slice       = flow/corners.tcl
@@ -111,7 +113,7 @@ $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/report,flow/report.tcl $(wi
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/chains,$(CHAINS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/cts,$(CTS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) $(CTS_SOURCES_$(1)) $(CORNERS_$(1)) constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global_route,$(GLOBAL_ROUTE_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) $(CORNERS_$(1)) constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
-$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/route,flow/route.tcl,$(TOP_LAYER_$(1))))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/route,$(ROUTE_$(1)),$(TOP_LAYER_$(1))))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/final,$(FINAL_$(1)) $(CORNERS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/gds,$(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(LEFS_$(1)) $(GDS_$(1))))
 
@@ -165,7 +167,7 @@ build/$(1)/$(REV)/global_route.odb: build/$(1)/$(REV)/cts.odb build/$(1)/$(REV)/
 	$$(call openroad_stage,$(1),$(GLOBAL_ROUTE_$(1)),global_route)
 
 build/$(1)/$(REV)/route.odb: build/$(1)/$(REV)/global_route.odb build/$(1)/$(REV)/stamps/route
-	$$(call openroad_stage,$(1),flow/route.tcl,route)
+	$$(call openroad_stage,$(1),$(ROUTE_$(1)),route)
 
 build/$(1)/$(REV)/final.odb build/$(1)/$(REV)/final.def build/$(1)/$(REV)/final.v build/$(1)/$(REV)/final.spef &: build/$(1)/$(REV)/route.odb build/$(1)/$(REV)/stamps/final
 	$$(call openroad_stage,$(1),$(FINAL_$(1)),final)

@@ -4,8 +4,9 @@ Run 27: First detailed route of the top
 
 The top was taken from run 26's V3 clock tree (placement at density 0.62,
 timing-driven, scripts of commit 762b9de) through global and detailed
-route, fill and GDS by ``make gds-fdp_top SLICE_VIEWS_FROM=final``, on the
-scripts of commit b15d846: 12 threads for detailed routing, 8 before it.
+route, fill and GDS by ``make gds-fdp_top SLICE_VIEWS_FROM=final``: the
+global route on the scripts of commit b15d846 with 8 threads, the detailed
+route with 12 and then 14.
 The route went ahead with the overflow and timing below, because the first
 full pass has to show every class of violation at the top, and both the
 overflow and the worst paths come from the register clock tree, which run
@@ -54,3 +55,23 @@ end to the APB master in the centre (``g_slice[0].u_cfg_stage.master_rdata``
 to ``u_apb/u_master.answer_rdata``), launched by a clock 390 ps later than
 the capture clock (run 28). The worst slew is 494.6 ps at a wire buffer's
 input, with 1,606 nets over the limit before the repair.
+
+2 Detailed route
+================
+
+The first detailed route, with the flow's 30 rounds, ended its first round
+after 62 minutes with 106,478 markers, most of them end-of-line keep-outs,
+spacing and shorts on M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    EOL                  0   3221      0   2191      0   1890      0    605      0    107      0    135
+    Metal Spacing      357   2157      0   5539      0   2035      0   2189      0   5346      0    160
+    Short                0   9919    615   4523    301   4674    393   1983    215   2192     45     93
+    eolKeepOut           0  14463      0   7027      0  11237      0   2856      0   1540      0    444
+
+The second round had reached 40% with 80,619 markers after 33 minutes, at
+37 GB. At that rate the route would not have ended in the session, and no
+database is written before it ends, so it was stopped. The top's route
+stage (``flow/fdp_top/route.tcl``, commit of this record) now ends after the
+first round, so that the first full pass reaches a database, a GDS and a
+sign-off run with the markers counted; the slice keeps its 30 rounds.
