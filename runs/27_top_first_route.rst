@@ -75,3 +75,24 @@ database is written before it ends, so it was stopped. The top's route
 stage (``flow/fdp_top/route.tcl``, commit of this record) now ends after the
 first round, so that the first full pass reaches a database, a GDS and a
 sign-off run with the markers counted; the slice keeps its 30 rounds.
+
+With one round, the route (commit daf3063, 14 threads) ended in 72 minutes
+with the same 106,478 markers (peak 37.7 GB) and no antenna violation. The
+router's report lists 56,466 marker boxes, and they sit where the link's
+flits enter and the centre's units meet the corridors:
+
+=======================  =========  ==========  =========
+x (um)                   North      Over slice  South
+                         corridor   row         corridor
+=======================  =========  ==========  =========
+0 to 400 (S0, S1)        5,837      2,068       4,400
+400 to 500               9,120      169         1,865
+500 to 600               12,938     3,876       3,112
+600 to 700               1,956      3,661       861
+700 to 1,142 (S2, S3)    3,767      26          2,810
+=======================  =========  ==========  =========
+
+The north corridor beside the centre holds 22,058 of them (39%), and the
+centre region (x = 480 to 680 um) between the corridors most of the rest
+of the middle row. 951 boxes name a slice's obstruction, where top wires
+meet a slice's edge.

@@ -86,13 +86,41 @@ GHz: ``scan_en`` is 0 in func, and shift runs at 100 MHz.
 The stage ran twice, once from a scratch copy and once from the committed
 script, with the same figures.
 
-4 Not done
+4 Global route
+==============
+
+A first global route of this tree was stopped after three rounds, because
+it and run 27's detailed route together left under 3 GB of free memory.
+It ran again once run 27's route had ended, from the committed script's
+tree database with the global route stage of commit b15d846 (4 threads,
+49 minutes):
+
+=============================  ============  ============
+Figure                         V3 (run 27)   Branches
+=============================  ============  ============
+Slew buffers before the route  2,903         2,954
+Hold buffers before the route  235           18
+Overflow M3                    797           799
+Overflow M5                    202           6
+Overflow M7                    202           200
+Total overflow                 1,238         1,046
+Worst setup slack              -285.6 ps     -366.8 ps
+Setup TNS                      -306.1 ns     -177.7 ns
+Worst hold slack               -66.7 ps      -46.3 ps
+Hold TNS                       -40.2 ns      -6.7 ns
+=============================  ============  ============
+
+Figures are on global route parasitics with the flow's constraints. The
+clock net across S2 is gone, and the five signal nets across S0 and S1
+remain. The worst setup path is again the scan path of section 3 (-366.8
+ps), so the functional worst slack at this stage is not known from this
+report. This tree was not taken to detailed routing in this pass.
+
+5 Not done
 ==========
 
-The global route of this tree was stopped after three of its ten rounds,
-because it and run 27's detailed route together left under 3 GB of free
-memory. Its overflow and timing are not known. Run 27 goes on with V3's
-tree, so the routed top of this pass does not have this tree. Why hold
+Run 27 was routed with V3's tree, so the routed top of this pass does not
+have this tree. Why hold
 repair needed 5,324 buffers here against 13 in V3, whose repair stopped
 early (RSZ-0064), was not traced; they count against the hold-buffer
 target. The BUFx2 stages at the branch roots are not shared between

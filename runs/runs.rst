@@ -33,7 +33,8 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 25   ``fdp_top``, density 0.45, routab.  placement    -23.9       -0.230     n/a     18,022    n/a     117,909 cells, 48.0%
 26   ``fdp_top``, completion merge       global rt.   -280.8      -726       -45.9   1,592     n/a     127,375 cells
 26b  ``fdp_top``, V3 at 0.62             clock tree   -32.2       -0.288     -117.4  870       n/a     98,216 cells placed
-28   ``fdp_top``, tree by branches       clock tree   -256.1      -0.256     +8.4    n/a       n/a     105,763 cells
+27   ``fdp_top``, first route (V3)       final        -476.7      -693.8     -133.0  1,238     106,478 113,256 cells, 47.7%
+28   ``fdp_top``, tree by branches       clock tree   -256.1      -0.256     +8.4    1,046     n/a     105,763 cells
 ===  ==================================  ===========  ==========  =========  ======  ========  ======  =======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
@@ -58,7 +59,9 @@ run 26's figures are on global route parasitics with the resistance-aware
 route, and 26b's overflow is that of its placement's trial route,
 and its DRC count is the detailed router's markers after its first round.
 Run 28's setup figure is one scan path that neither sign-off mode times
-at 1 GHz.
+at 1 GHz, and its overflow is that of its global route. Run 27's slack
+and hold are the sign-off command's, its DRC count the detailed router's
+markers after its single round.
 
 From run 08 on, the clock is propagated and hold is the worst hold slack at
 FF; run 11's and run 12's are the sign-off command's on its own extraction, and its DRC
