@@ -10,31 +10,27 @@ level `fdp_top` and one hardened slice `fdp_slice` placed four times, with 24
 SRAMs. The specification is in `doc/` (start with `doc/specification.rst` and
 `doc/interface.rst`).
 
-![fdp_top after placement: four slices in a row, the egress buffer and the centre logic between S1 and S2, corridors north and south](runs/fdp_top_place_centre.png)
+![fdp_top routed (run 29): four slices in a row, the egress buffer and the centre logic between S1 and S2, corridors north and south](runs/fdp_top_final.png)
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the model checks,
 the constraints and the flow exist at full size, and the RTL is frozen (see
-below). The slice is routed to GDS from committed scripts and has had its
-second full sign-off run (run 12: layout of commit b40fb01, sign-off at
-commit 6f03d3c): 22 checks pass, among them the RTL comparison, DRC, LVS, IR
-drop and the gate-level runs, and setup at SS, hold at FF, data slew and
-port skew stay open in `signoff/pending`. A repair of those misses on the
-routed slice closed setup in trial (run 13), but the detailed router then
-rerouted every net, so it is not part of the flow. The top's congestion came
-from its completion buses, which synthesis had merged in one four-input OR
-beside the packer; with each side's buses merged at the inner slice (commit
-ab65a48) the trial route overflows 870 times instead of 26,248 (run 26,
-placement V3). Its clock tree on the routed slice's views ends at -32.2 ps
-of setup and -117.4 ps of hold, and the global route of an earlier placement
-missed setup by 280.8 ps, while V3's own global route was still removing
-overflow after 21 rounds when it was stopped, so the top has not been routed
-in detail, and its GDS and sign-off run, flat timing and skew across the
-hierarchy, and the a1 ECO do not exist yet. Bench, coverage and mutant
-figures come from run 12's sign-off on the testbench of commit ce93c0b, and
-from `signoff run --only` on the top at commit ab65a48. `runs/runs.rst`
-lists every run with its record.
+below). Both levels are built to GDS from committed scripts by `make top`
+(run 29, rebuilt from an empty `build/` at commit 7212fde). The slice's full
+sign-off run on it gives the same figures as run 12: 24 checks pass, among
+them the RTL comparison, DRC, LVS, IR drop and the gate-level runs, and
+setup at SS, hold at FF, data slew and port skew stay open in
+`signoff/pending`. The top is routed with its clock tree built in branches
+(run 28), but its detailed route is cut after one round and ends with
+109,358 router markers, so its layout is not clean: setup misses by 371.0
+ps at SS on the completion corridor from the west slice, and hold by 69.7
+ps, on the flow's own extraction. The top's sign-off run of this session
+ran in parts (`signoff run --only`), and what it found is listed in
+`signoff/pending`. The a1 ECO has not been started. Bench, coverage and
+mutant figures come from run 12's sign-off on the testbench of commit
+ce93c0b, and from `signoff run --only` on the top at commit ab65a48.
+`runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
 
@@ -46,18 +42,18 @@ Targets against measured results:
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 12 sign-off; `signoff run --only bench,coverage` on the top |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 12 sign-off; `signoff run --only mutants` on the top |
 | Core clock, slice | 1.0 GHz at SS with OCV | -62.5 ps, 61 endpoints, TNS -1.332 ns on extracted parasitics | run 12 (open) |
-| Core clock, top | 1.0 GHz at SS with OCV | +60.9 ps after placement (ideal clock, TNS 0); -32.2 ps, TNS -0.288 ns after its clock tree | run 26, placement V3 (open) |
-| Hold at FF | met with 5 ps uncertainty | slice -4.3 ps on 5 paths into the data macros; top -117.4 ps after its clock tree, on scan paths | runs 12, 26 (open) |
-| Skew 100 ps | across the hierarchy | slice alone 132.6 ps; not measured across the hierarchy | `skew-fdp_slice` on run 12 (open) |
+| Core clock, top | 1.0 GHz at SS with OCV | -371.0 ps, TNS -666.9 ns after a one-round detailed route with 109,358 markers (flow report); +1.4 ps after its clock tree | run 29 (open) |
+| Hold at FF | met with 5 ps uncertainty | slice -4.3 ps on 5 paths into the data macros; top -69.7 ps (flow report) | runs 12, 29 (open) |
+| Skew 100 ps | across the hierarchy | slice alone 132.6 ps; across the hierarchy 690.5 ps on run 27, not measured on run 29 | `skew-fdp_slice` on run 12, `flat-timing` on run 27 (open) |
 | Clock slew 60 ps at TT | met | slice 37.9 ps | run 12 |
 | Max transition on data nets | 90 ps | slice 97 pins over at SS, worst 157.1 ps | run 12 (open) |
 | Slice utilization | 54% | 52.9% placed (run 07 outline), 62.8% routed | runs 07, 12 |
-| SLVT share | at most 32% of cells per level | slice 11.0% (routed), top 9.1% (placed) | runs 12, 26 |
-| Hold buffers | under 8% of cell area per level | slice 10.95% (routed) | `check-cells-fdp_slice` on run 12 (open) |
-| Cells | about 22,000 a slice, 16,000 top | 50,285 a slice (synthesis), 76,463 routed; top 47,255 (synthesis, commit ab65a48), 98,216 placed; size bars 66,000 and 48,000 | runs 12, 26 |
+| SLVT share | at most 32% of cells per level | slice 11.0%, top 8.6% (routed) | runs 12, 29 |
+| Hold buffers | under 8% of cell area per level | slice 10.95%, top 3.52% (routed) | `check-cells` on runs 12 and 29 (slice open) |
+| Cells | about 22,000 a slice, 16,000 top | 50,285 a slice (synthesis), 76,463 routed; top 47,255 (synthesis, commit ab65a48), 111,080 routed; size bars 66,000 and 48,000 | runs 12, 29 |
 | Outline | strip about 5:1 | 1,141.9 by 227.6 um (5.0:1); slice 224.0 by 113.4 um | runs 23, 12 |
 | Static IR drop | 0.8% slice, 1.2% top | slice 0.62% VDD, 0.66% VSS | run 12 |
-| DRC, LVS | clean | slice clean | run 12 |
+| DRC, LVS | clean | slice clean; top 109,358 router markers after one round | runs 12, 29 (top open) |
 | a1 ECO | within 2% of instances per level | not started | open |
 
 ## RTL freeze
@@ -82,7 +78,9 @@ chains by location, clock tree with its SRAMs on the register tree and hold
 repair, global and detailed route with no marker, fill, final database and
 GDS. Its full sign-off run (run 12) passes the RTL comparison, equivalence,
 DRC, LVS, crossings, routing, the power grid, static IR drop, clock slew,
-the constraints, bench, coverage, mutants and the gate-level runs. The own
+the constraints, bench, coverage, mutants and the gate-level runs. The top is routed
+to GDS by `make top` (run 29), with its cell mix met (`check-cells-fdp_top`).
+The own
 four-state simulation passes on the RTL of commit 311a531, the scan shift
 simulation passes through the routed slice's four chains, and its SLVT share
 is met (`runs/own_checks.rst`).
@@ -92,15 +90,15 @@ Open, at the slice (every item is a row of `signoff/pending`): setup at SS
 the completion buffer's select into `cpl_data`); hold at FF (-4.3 ps on five
 paths into the data macros); 97 data pins over 90 ps at SS; port skew of 80
 ps at ingress entry 0; clock skew of 132.6 ps; and hold buffers at 10.95% of
-the cell area, after hold repair with a 20 ps margin. At the top (run 26):
-setup and hold at its clock tree and global route, where the corridor
-repeaters are sized for M4 to M7 while the route leaves M7 nearly empty, and
-the register tree's arrivals differ by up to 560 ps between registers that
-face each other, which hold repair cannot cover on the scan paths;
-overflows on M3 and M7 over the slices (1,592 on the run 26 placement);
-detailed route, GDS and sign-off run; placement regions that hold the centre
-units inside the centre region (design review R14 and R15; a first region
-diverged in global placement, run 23); flat timing, scan shift and skew
+the cell area, after hold repair with a 20 ps margin. At the top (run 29):
+the detailed route, cut after one round with 109,358 markers (in run 27 most of them sat
+in the north corridor beside the centre); setup at SS (-371.0 ps on the
+completion corridor from S0, whose repeaters were sized at placement) and
+hold at FF (-69.7 ps); global route overflow on M3 and M7 (1,212); the
+register tree's arrival spread; the sign-off rows of `signoff/pending`;
+placement regions that hold the centre units inside the centre region
+(design review R14 and R15; a first region diverged in global placement,
+run 23); flat timing and skew
 across the hierarchy; and the a1 ECO. The cell counts are about twice the
 plan's estimates, because the 512-bit buses are registered at every boundary
 (runs 01 and 06); the outline was enlarged to suit while keeping the strip
@@ -121,7 +119,7 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan and scan target check |
 | `make place` | Both levels from RTL through placement, with cell counts, timing reports and pictures under `build/` |
 | `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (about 2.5 hours on eight threads in run 12, 86 minutes of it in detailed route) |
-| `make top` | `make route`, then the top through scan chains, clock tree, global and detailed route, fill, final database and GDS on the routed slice's views (not yet run to the end) |
+| `make top` | `make route`, then the top through scan chains, clock tree, global and detailed route (one round), fill, final database and GDS on the routed slice's views (about 80 minutes on ten threads after placement in run 29) |
 | `make signoff` | `make top`, then the sign-off command on both levels and the own checks; fails at the end if any of them failed |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
 | `make own-checks` | The project's own checks on the final views: four-state reset simulation, SLVT and hold-buffer share, scan shift through every chain, clock skew and flat timing across the levels (`make fourstate`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
