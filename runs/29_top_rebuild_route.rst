@@ -71,7 +71,12 @@ lengthen every stage.
 ==========
 
 The top's sign-off run was started on this database in four parts with
-``--only``, each in its own folder, and its results at the end of the
-session are in ``signoff/pending``. Flat timing across the hierarchy was
+``--only``, each in its own folder. By the end of the session placement,
+structure and crossings had passed (with the crossings and unread inputs
+now listed in the top's configuration), and the timing, DRC, LVS, power
+and IR parts had not finished; the pending rows for those checks still
+hold run 27's figures. ``skew-fdp_top`` on the flow's extraction of this
+database gives a spread of 196.4 ps over the top's registers (690.5 ps in
+run 27) and 880 ps on paths to and from S0's clock pin. Flat timing across the hierarchy was
 not run on this database. The corridor's repeaters and the congestion in
 the north corridor beside the centre were not changed.
