@@ -25,9 +25,10 @@ setup at SS, hold at FF, data slew and port skew stay open in
 (run 28), but its detailed route is cut after one round and ends with
 109,358 router markers, so its layout is not clean: setup misses by 371.0
 ps at SS on the completion corridor from the west slice, and hold by 69.7
-ps, on the flow's own extraction. The top's sign-off run of this session
-ran in parts (`signoff run --only`), and what it found is listed in
-`signoff/pending`. The a1 ECO has not been started. Bench, coverage and
+ps, on the flow's own extraction. On run 29 the top's sign-off passes
+placement, structure and crossings (`signoff run --only`); its timing, DRC,
+LVS, power and IR checks did not finish, and their rows in
+`signoff/pending` hold the figures of run 27's sign-off run. The a1 ECO has not been started. Bench, coverage and
 mutant figures come from run 12's sign-off on the testbench of commit
 ce93c0b, and from `signoff run --only` on the top at commit ab65a48.
 `runs/runs.rst` lists every run with its record.
