@@ -428,11 +428,15 @@ flat-timing:
 	done; done; exit $$status
 
 # SKEW_SPEF empty estimates the parasitics from placement, which fails.
+# Paths to and from a hardened block inside the level are left to flat
+# timing.
+BLOCKS_fdp_top = fdp_slice
+
 define skew_rules
 skew-$(1): SKEW_SPEF ?= $(CURDIR)/build/signoff/$(1)-$(REV)/parasitics/SS.spef
 skew-$(1):
 	$$($(1)_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(REV)/$(CHECK_STAGE).odb) \
-	  SPEF=$$(SKEW_SPEF) \
+	  SPEF=$$(SKEW_SPEF) BLOCKS='$$(BLOCKS_$(1))' \
 	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/level_skew.tcl
 
 .PHONY: skew-$(1)

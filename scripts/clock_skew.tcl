@@ -68,9 +68,15 @@ proc flop_arrivals {clock} {
 # Worst skew between launch and capture on the most critical paths between
 # registers of a clock (flops, SRAMs and hardened blocks), from the arrivals
 # at their clock pins as above. Clock gate enables are left out, since a gate
-# is clocked early by design.
-# Returns {paths unread skew launch capture}.
+# is clocked early by design. A path to or from a block named in
+# hardened_blocks is left out and counted apart, because the block's
+# registers are clocked its internal latency after its clock pin, which
+# only flat timing sees.
+# Returns {paths unread skew launch capture blocked}.
+set hardened_blocks {}
+
 proc path_skew {clock side count} {
+  global hardened_blocks
   set ends [find_timing_paths -path_delay [expr {$side eq "setup" ? "max" : "min"}] \
               -group_path_count $count -endpoint_path_count 1 \
               -from [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] \
@@ -86,7 +92,13 @@ proc path_skew {clock side count} {
   set launch ""
   set capture ""
   set unread 0
+  set blocked 0
   foreach pair $pairs {
+    if {[lsearch -exact $hardened_blocks [get_property [lindex $pair 0] ref_name]] >= 0 ||
+        [lsearch -exact $hardened_blocks [get_property [lindex $pair 1] ref_name]] >= 0} {
+      incr blocked
+      continue
+    }
     set arrivals {}
     foreach cell $pair {
       lappend arrivals [clock_arrival [get_pins -of_objects $cell -filter "is_register_clock"]]
@@ -102,7 +114,7 @@ proc path_skew {clock side count} {
       set capture [get_full_name [lindex $pair 1]]
     }
   }
-  return [list [llength $pairs] $unread $worst $launch $capture]
+  return [list [expr {[llength $pairs] - $blocked}] $unread $worst $launch $capture $blocked]
 }
 
 # Skew lines of one clock
@@ -116,9 +128,10 @@ proc skew_verdicts {clock limit scope} {
     puts [format "     %-56s %s" "$clock arrival at macro clock pins, for reference" [format "%.1f to %.1f ps" $macro_minimum $macro_maximum]]
   }
   foreach side {setup hold} {
-    lassign [path_skew $clock $side 5000] paths unread skew launch capture
+    lassign [path_skew $clock $side 5000] paths unread skew launch capture blocked
     verdict [expr {$paths > 0 && $unread == 0 && $skew <= $limit}] "$clock skew on the worst $side paths, at most $limit ps" \
-      [expr {$paths > 0 ? [format "%.1f ps over %d paths (%d unread), %s to %s" $skew $paths $unread $launch $capture] \
+      [expr {$paths > 0 ? [format "%.1f ps over %d paths (%d unread, %d to or from a block left to flat timing), %s to %s" \
+                             $skew $paths $unread $blocked $launch $capture] \
                         : "no path between registers"}]
   }
 }

@@ -30,6 +30,11 @@ if {$extracted} {
   read_spef $::env(SPEF)
 }
 
+# Hardened blocks inside the level
+if {[info exists ::env(BLOCKS)]} {
+  set hardened_blocks $::env(BLOCKS)
+}
+
 skew_verdicts clk 100 "$level"
 
 set estimate [expr {$extracted ? "" : " (estimate without extraction)"}]
