@@ -214,10 +214,64 @@ list of the stitching, and every chain of 3,117 to 3,119 flops arrived
 inverted as listed. The skew misses stand in ``signoff/pending`` under
 ``skew-fdp_slice``; the clock balance of run 11b is meant to remove them.
 
-6. Not checked
+6. Routed top of run 29 (run 30)
+================================
+
+On run 29's databases, rebuilt in run 30 at commit 32e364e, the checks gave
+the results below. The cell mix and the skew were read on the final
+databases, the scan shift on copies of both levels' final netlists, and
+the skew with the top's own extraction (``final.spef``)::
+
+  pass SLVT at most 32% of standard cells                   8.6% (9596 of 111080; LVT 66.7%, RVT 24.7%)
+  pass hold buffers under 8% of standard-cell area          3.52% (5110 buffers, 506.0 of 14381.5 um2)
+  PASS: scan shift, 20 chains
+  FAIL clk arrival spread at fdp_top flops, at most 100 ps      196.4 ps over 12659 flops (0 unread)
+  FAIL clk skew on the worst setup paths, at most 100 ps        167.9 ps over 2058 paths (0 unread, 2942 to or from a block left to flat timing)
+  FAIL clk skew on the worst hold paths, at most 100 ps         158.8 ps over 380 paths (0 unread, 4620 to or from a block left to flat timing)
+
+The scan shift passed through all 20 chains: 16 slice chains of 3,116 to
+3,119 flops and the top's four chains of 4,220, 4,220, 4,219 and 100
+flops, 62,651 scan flops in all. The skew on the slice was the same as in
+run 12 (132.6 ps spread, 102.8 ps on setup paths).
+
+The per-level skew check used to count paths to and from a slice's clock
+pin like paths between flops. A slice's registers are clocked its internal
+latency after that pin, so run 29's 880 ps on such paths was no skew. Such
+paths are now left out and counted, since only flat timing sees both ends,
+and the worst top paths are then within the packer, 167.9 ps on setup and
+158.8 ps on hold. The check still fails on the spread of the top's own
+registers.
+
+Flat timing (``make flat-timing``) linked both levels' final netlists,
+read the parasitics that the sign-off runs of run 30 extracted (the top's
+timing part and the slice's full run), and timed both modes at SS and FF,
+each in a session of its own. The table below gives its figures.
+
+========================================  ============  ============  ============  ============
+Figure                                    func SS       func FF       shift SS      shift FF
+========================================  ============  ============  ============  ============
+Flop arrival spread, 62,551 flops         234.1 ps      194.4 ps      234.1 ps      194.4 ps
+Skew on the worst setup paths             179.0 ps      160.2 ps      179.0 ps      160.2 ps
+Skew on the worst hold paths              158.8 ps      135.4 ps      158.8 ps      135.4 ps
+Setup slack across the slice boundary     -376.6 ps     +185.5 ps     +2,683.4 ps   +3,545.8 ps
+Setup slack, all paths                    -376.6 ps     +136.8 ps     +562.0 ps     +777.5 ps
+Hold slack across the slice boundary      +20.6 ps      -16.2 ps      +20.6 ps      -16.2 ps
+Hold slack, all paths                     -43.3 ps      -68.5 ps      -43.3 ps      -68.5 ps
+========================================  ============  ============  ============  ============
+
+Every session also failed on 144 drivers without parasitics, as in run 27.
+The latest flops are in S0 (``u_check/clear_index``, 1,072.5 ps at SS) and
+the earliest in the top's unpacking logic (838.5 ps), so the spread across
+the hierarchy is the top's own 196.4 ps widened by S0's latency. The worst
+setup path is the top's own worst path seen from inside S0 (-376.6 ps
+against -371.0 ps from the view), and the worst hold path across the
+boundary runs from the ingress queue's valid register into S1's input
+counter at FF. In shift, setup passes at 100 MHz and hold is the same as
+in func, because the flat script times the scan paths between registers and
+not those from ``scan_in``.
+
+7. Not checked
 ==============
 
-Flat timing has not run, since the top has no final netlist or SPEF. The
-top's own chains are not stitched, so the 20-chain scan shift has not passed. The count of instances
-that the a1 ECO adds, resizes or moves is not written. The four-state
-simulation covers the RTL only, in ``func``.
+The count of instances that the a1 ECO adds, resizes or moves is not
+written. The four-state simulation covers the RTL only, in ``func``.

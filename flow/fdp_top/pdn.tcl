@@ -15,8 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top grid
 # The M9 straps stand at the bumps' 50 um pitch for each rail and carry the
-# top's supply pins. The M6 to M7 and M8 to M9 cut pitches keep the vias that
-# pdngen draws within the kit's spacing rules.
+# top's supply pins. The cut pitches keep the vias that pdngen draws within
+# the kit's spacing rules. On the stack from the M2 rails to the M7 straps,
+# pdngen's own pitch put eight V6 cuts 66 nm apart under each strap, and the
+# deck found 100,482 V6 spacing markers in a fifth of the top (run 30).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,7 +26,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6  -pitch 25.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

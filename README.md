@@ -16,21 +16,24 @@ SRAMs. The specification is in `doc/` (start with `doc/specification.rst` and
 
 The design is **not signed off**. The RTL, the testbench, the model checks,
 the constraints and the flow exist at full size, and the RTL is frozen (see
-below). Both levels are built to GDS from committed scripts by `make top`
-(run 29, rebuilt from an empty `build/` at commit 7212fde). The slice's full
-sign-off run on it gives the same figures as run 12: 24 checks pass, among
+below). Both levels are built to GDS from committed scripts (run 29, at
+commit 7212fde, rebuilt with the same figures in run 30 at commit 32e364e).
+The slice's full sign-off run gives SIGNOFF OPEN: 24 checks pass, among
 them the RTL comparison, DRC, LVS, IR drop and the gate-level runs, and
 setup at SS, hold at FF, data slew and port skew stay open in
-`signoff/pending`. The top is routed with its clock tree built in branches
-(run 28), but its detailed route is cut after one round and ends with
-109,358 router markers, so its layout is not clean: setup misses by 371.0
-ps at SS on the completion corridor from the west slice, and hold by 69.7
-ps, on the flow's own extraction. On run 29 the top's sign-off passes
-placement, structure and crossings (`signoff run --only`); its timing, DRC,
-LVS, power and IR checks did not finish, and their rows in
-`signoff/pending` hold the figures of run 27's sign-off run. The a1 ECO has not been started. Bench, coverage and
-mutant figures come from run 12's sign-off on the testbench of commit
-ce93c0b, and from `signoff run --only` on the top at commit ab65a48.
+`signoff/pending`. The top's sign-off command was run on run 29's database
+in parts (`signoff run --only`, run 30), so that every check ran. Lock,
+design, bench, coverage, mutants, gate-level runs, size, equivalence, the
+RTL comparison, structure, crossings, placement, grid, macros, corners,
+parasitics and goals pass. Setup misses by 371.0 ps at SS on the
+completion corridor from the west slice, hold by 68.5 ps at FF, 24,042 pins
+miss the 90 ps slew limit at SS, the DRC deck finds 126,645 markers on a
+fifth of the die (100,482 of them V6 spacing in the power grid, whose cut
+pitch is now set but not rebuilt), and LVS stops because the slice's copy
+in the top's GDS differs from the slice's own GDS; each miss stands in
+`signoff/pending`. The top's detailed route is cut after one round with
+109,358 router markers. The a1 ECO has not been started. Bench, coverage
+and mutant figures come from run 30's sign-off at commit 32e364e.
 `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
@@ -40,21 +43,21 @@ Targets against measured results:
 | Requests on `mreq_` in the workload | at least 950 per 1,000 cycles | 1,000 | bench run `workload` |
 | Ingress slot to `mreq_` | at most 10 cycles | 10 | bench run `latency` |
 | One slice alone | stated | 766 requests, 281 read completions per 1,000 cycles | bench run `one_slice` |
-| Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 12 sign-off; `signoff run --only bench,coverage` on the top |
-| Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 12 sign-off; `signoff run --only mutants` on the top |
+| Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 30 sign-off at both levels |
+| Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 30 sign-off at both levels |
 | Core clock, slice | 1.0 GHz at SS with OCV | -62.5 ps, 61 endpoints, TNS -1.332 ns on extracted parasitics | run 12 (open) |
-| Core clock, top | 1.0 GHz at SS with OCV | -371.0 ps, TNS -666.9 ns after a one-round detailed route with 109,358 markers (flow report); +1.4 ps after its clock tree | run 29 (open) |
-| Hold at FF | met with 5 ps uncertainty | slice -4.3 ps on 5 paths into the data macros; top -69.7 ps (flow report) | runs 12, 29 (open) |
-| Skew 100 ps | across the hierarchy | slice alone 132.6 ps; across the hierarchy 690.5 ps on run 27, not measured on run 29 | `skew-fdp_slice` on run 12, `flat-timing` on run 27 (open) |
+| Core clock, top | 1.0 GHz at SS with OCV | -371.0 ps, 6,801 endpoints, TNS -667.3 ns after a one-round detailed route with 109,358 markers; +1.4 ps after its clock tree | run 30 sign-off on run 29 (open) |
+| Hold at FF | met with 5 ps uncertainty | slice -4.3 ps on 5 paths into the data macros; top -68.5 ps, 411 endpoints | runs 12, 30 (open) |
+| Skew 100 ps | across the hierarchy | slice alone 132.6 ps; across the hierarchy 234.1 ps at SS, 194.4 ps at FF | `skew-fdp_slice` on run 12, `flat-timing` on run 30 (open) |
 | Clock slew 60 ps at TT | met | slice 37.9 ps | run 12 |
-| Max transition on data nets | 90 ps | slice 97 pins over at SS, worst 157.1 ps | run 12 (open) |
+| Max transition on data nets | 90 ps | slice 97 pins over at SS, worst 157.1 ps; top 24,042 pins over at SS, worst 337.6 ps | runs 12, 30 (open) |
 | Slice utilization | 54% | 52.9% placed (run 07 outline), 62.8% routed | runs 07, 12 |
-| SLVT share | at most 32% of cells per level | slice 11.0%, top 8.6% (routed) | runs 12, 29 |
-| Hold buffers | under 8% of cell area per level | slice 10.95%, top 3.52% (routed) | `check-cells` on runs 12 and 29 (slice open) |
+| SLVT share | at most 32% of cells per level | slice 11.0%, top 8.6% (routed) | runs 12, 30 |
+| Hold buffers | under 8% of cell area per level | slice 10.95%, top 3.52% (routed) | `check-cells` on runs 12 and 30 (slice open) |
 | Cells | about 22,000 a slice, 16,000 top | 50,285 a slice (synthesis), 76,463 routed; top 47,255 (synthesis, commit ab65a48), 111,080 routed; size bars 66,000 and 48,000 | runs 12, 29 |
 | Outline | strip about 5:1 | 1,141.9 by 227.6 um (5.0:1); slice 224.0 by 113.4 um | runs 23, 12 |
 | Static IR drop | 0.8% slice, 1.2% top | slice 0.62% VDD, 0.66% VSS | run 12 |
-| DRC, LVS | clean | slice clean; top 109,358 router markers after one round | runs 12, 29 (top open) |
+| DRC, LVS | clean | slice clean; top 126,645 deck markers on 529 of 2,645 windows, LVS not traced (slice copy differs) | runs 12, 30 (top open) |
 | a1 ECO | within 2% of instances per level | not started | open |
 
 ## RTL freeze
@@ -77,33 +80,40 @@ from committed scripts, and the top's register stages on its long paths (run
 06). The slice is built from RTL to GDS and its views by `make route`: scan
 chains by location, clock tree with its SRAMs on the register tree and hold
 repair, global and detailed route with no marker, fill, final database and
-GDS. Its full sign-off run (run 12) passes the RTL comparison, equivalence,
-DRC, LVS, crossings, routing, the power grid, static IR drop, clock slew,
-the constraints, bench, coverage, mutants and the gate-level runs. The top is routed
-to GDS by `make top` (run 29), with its cell mix met (`check-cells-fdp_top`).
-The own
-four-state simulation passes on the RTL of commit 311a531, the scan shift
-simulation passes through the routed slice's four chains, and its SLVT share
-is met (`runs/own_checks.rst`).
+GDS. Its full sign-off run (runs 12 and 30) passes the RTL comparison,
+equivalence, DRC, LVS, crossings, routing, the power grid, static IR drop,
+clock slew, the constraints, bench, coverage, mutants and the gate-level
+runs. The top is routed to GDS by `make top` (run 29), and on it the
+sign-off command passes the gate-level runs, equivalence, the RTL
+comparison, structure, crossings, placement, the grid, the macros and the
+corners (run 30). Its cell mix is met (`check-cells-fdp_top`), and the scan
+shift simulation passes through all 20 chains of the routed top and slices.
+The own four-state simulation passes on the RTL of commit 311a531
+(`runs/own_checks.rst`).
 
 Open, at the slice (every item is a row of `signoff/pending`): setup at SS
 (-62.5 ps on the reset fan-out to the counters' clock-gate enables and on
 the completion buffer's select into `cpl_data`); hold at FF (-4.3 ps on five
 paths into the data macros); 97 data pins over 90 ps at SS; port skew of 80
 ps at ingress entry 0; clock skew of 132.6 ps; and hold buffers at 10.95% of
-the cell area, after hold repair with a 20 ps margin. At the top (run 29):
-the detailed route, cut after one round with 109,358 markers (in run 27 most of them sat
-in the north corridor beside the centre); setup at SS (-371.0 ps on the
-completion corridor from S0, whose repeaters were sized at placement) and
-hold at FF (-69.7 ps); global route overflow on M3 and M7 (1,212); the
-register tree's arrival spread; the sign-off rows of `signoff/pending`;
-placement regions that hold the centre units inside the centre region
-(design review R14 and R15; a first region diverged in global placement,
-run 23); flat timing and skew
-across the hierarchy; and the a1 ECO. The cell counts are about twice the
-plan's estimates, because the 512-bit buses are registered at every boundary
-(runs 01 and 06); the outline was enlarged to suit while keeping the strip
-near 5:1.
+the cell area, after hold repair with a 20 ps margin. At the top (run 30,
+on run 29's database): the detailed route, cut after one round with 109,358
+markers, most of them in the north corridor beside the centre; DRC (126,645
+deck markers on a fifth of the die, 100,482 of them V6 spacing from the
+power grid's M2 to M7 stack, whose cut pitch `flow/fdp_top/pdn.tcl` now
+sets; the top has not been rebuilt with it); LVS, which stops because the
+slice's copy in the top's GDS differs from the slice's own GDS; setup at SS
+(-371.0 ps on the completion corridor from S0, whose repeaters were sized at
+placement); hold (-68.5 ps at FF, and -99.0 ps in shift at TT from `scan_in[17]`);
+24,042 pins over the slew limit at SS; global route overflow on M3 and M7
+(1,212); the register tree's arrival spread (196.4 ps at the top, 234.1 ps
+across the hierarchy in flat timing); placement regions that hold the
+centre units inside the centre region (design review R14 and R15; a first
+region diverged in global placement, run 23); and the a1 ECO. A repair of
+the whole top on global route parasitics was too slow to finish (run 30,
+section 5). The cell counts are about twice the plan's estimates, because
+the 512-bit buses are registered at every boundary (runs 01 and 06); the
+outline was enlarged to suit while keeping the strip near 5:1.
 
 ## Tools
 
