@@ -39,6 +39,11 @@ grid                      top     pass, 1,304 s
 macros                    top     pass, 1,591 s
 antenna                   top     not applicable, the kit has no antenna rules
 corners, parasitics       top     pass
+sdc, constrained          top     pass
+exceptions                top     pass
+clocks                    top     fail: port skew 95.4 ps at SS against 50 ps
+                                  (1,161 of 2,210 port registers), clock slew
+                                  118.3 ps at TT at 5 pins
 slack                     top     fail: setup -371.0 ps at SS (6,801 endpoints,
                                   TNS -667.3 ns); hold -43.3 ps at SS, -50.1 ps
                                   at TT, -68.5 ps at FF; in shift down to -99.0
@@ -151,10 +156,9 @@ the resistance of the layers that they are routed on.
 6 Not done
 ==========
 
-The top's clocks, sdc, constrained and exceptions checks (in the second
-timing part) and its routing, power and IR checks (in the second layout
-part) had not ended when this record was written, so the top has no
-result for them from this run. Run 27's sign-off, on a database with a
+The top's routing, power and IR checks (in the second layout part) had
+not ended when this record was written, so the top has no result for them
+from this run. Run 27's sign-off, on a database with a
 different clock tree, is the last that judged them. The deck ran on a fifth
 of the die, as the command draws its windows, so the DRC count is not that
 of the whole top. The cause of the slice's copy differing in the top's

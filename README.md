@@ -18,23 +18,24 @@ The design is **not signed off**. The RTL, the testbench, the model checks,
 the constraints and the flow exist at full size, and the RTL is frozen (see
 below). Both levels are built to GDS from committed scripts (run 29, at
 commit 7212fde, rebuilt with the same figures in run 30 at commit 32e364e).
-The slice's full sign-off run gives SIGNOFF OPEN: 24 checks pass, among
-them the RTL comparison, DRC, LVS, IR drop and the gate-level runs, and
-setup at SS, hold at FF, data slew and port skew stay open in
-`signoff/pending`. The top's sign-off command was run on run 29's database
-in parts (`signoff run --only`, run 30), so that every check ran. Lock,
-design, bench, coverage, mutants, gate-level runs, size, equivalence, the
-RTL comparison, structure, crossings, placement, grid, macros, corners,
-parasitics and goals pass. Setup misses by 371.0 ps at SS on the
-completion corridor from the west slice, hold by 68.5 ps at FF, 24,042 pins
-miss the 90 ps slew limit at SS, the DRC deck finds 126,645 markers on a
-fifth of the die (100,482 of them V6 spacing in the power grid, whose cut
-pitch is now set but not rebuilt), and LVS stops because the slice's copy
-in the top's GDS differs from the slice's own GDS; each miss stands in
-`signoff/pending`. The top's detailed route is cut after one round with
-109,358 router markers. The a1 ECO has not been started. Bench, coverage
-and mutant figures come from run 30's sign-off at commit 32e364e.
-`runs/runs.rst` lists every run with its record.
+The slice's full sign-off run gives SIGNOFF OPEN: 24 checks pass, among them
+the RTL comparison, DRC, LVS, IR drop and the gate-level runs, and setup at
+SS, hold at FF, data slew and port skew stay open in `signoff/pending`. The
+top's sign-off command was run on run 29's database in parts (`signoff run
+--only`, run 30), so that every check ran. Lock, design, bench, coverage,
+mutants, gate-level runs, size, equivalence, the RTL comparison, structure,
+crossings, placement, grid, macros, corners, parasitics, the constraints,
+the exceptions and goals pass; routing, power and IR had not ended when the
+figures were written. Setup misses by 371.0 ps at SS on the completion
+corridor from the west slice, hold by 68.5 ps at FF, 24,042 pins miss the 90
+ps slew limit at SS, port skew reaches 95.4 ps against 50 ps, the DRC deck
+finds 126,645 markers on a fifth of the die (100,482 of them V6 spacing in
+the power grid, whose cut pitch is now set but not rebuilt), and LVS stops
+because the slice's copy in the top's GDS differs from the slice's own GDS;
+each miss stands in `signoff/pending`. The top's detailed route is cut after
+one round with 109,358 router markers. The a1 ECO has not been started.
+Bench, coverage and mutant figures come from run 30's sign-off at commit
+32e364e. `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
 
