@@ -22,7 +22,7 @@ The slice's full sign-off run gives SIGNOFF OPEN: 24 checks pass, among them
 the RTL comparison, DRC, LVS, IR drop and the gate-level runs, and setup at
 SS, hold at FF, data slew and port skew stay open in `signoff/pending`. The
 top's sign-off command was run on run 29's database in parts (`signoff run
---only`, run 30), so that every check ran. Lock, design, bench, coverage,
+--only`, run 30), so that every check was started. Lock, design, bench, coverage,
 mutants, gate-level runs, size, equivalence, the RTL comparison, structure,
 crossings, placement, grid, macros, corners, parasitics, the constraints,
 the exceptions and goals pass; routing, power and IR had not ended when the
