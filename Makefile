@@ -446,30 +446,6 @@ $(foreach level,$(LEVELS),$(eval $(call skew_rules,$(level))))
 
 .PHONY: flat-timing
 
-# Power and static IR drop of a level
-# The limit and the SRAMs' power come from the level's limits, and at the top
-# each slice draws the power of the slice's sign-off run in IR_SLICE_OUT.
-# IR_SPEF is the level's flow extraction unless given.
-IR_SLICE_OUT ?= build/signoff/fdp_slice-$(REV)
-IR_OUT       ?= build/ir
-
-define ir_rules
-ir-$(1): IR_SPEF ?= $(CURDIR)/build/$(1)/$(REV)/final.spef
-ir-$(1):
-	@mkdir -p $(IR_OUT)/$(1)
-	$(PYTHON) scripts/ir_inputs.py signoff/$(1).limits.toml $(IR_OUT)/$(1)/inputs.tcl $(if $(filter fdp_top,$(1)),$(IR_SLICE_OUT)/report.json)
-	$$($(1)_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(REV)/$(CHECK_STAGE).odb) \
-	  SPEF=$$(IR_SPEF) INPUTS=$(CURDIR)/$(IR_OUT)/$(1)/inputs.tcl REPORT=$(CURDIR)/$(IR_OUT)/$(1) \
-	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/level_ir.tcl > $(IR_OUT)/$(1)/run.log 2>&1; \
-	  status=$$$$?; grep -E '^(pass|FAIL|PASS|     )' $(IR_OUT)/$(1)/run.log; \
-	  if [ $$$$status -ne 0 ] || ! grep -q '^PASS: ' $(IR_OUT)/$(1)/run.log; then \
-	    echo "FAIL: IR drop of $(1), exit status $$$$status, see $(IR_OUT)/$(1)/run.log"; exit 1; fi
-
-.PHONY: ir-$(1)
-endef
-
-$(foreach level,$(LEVELS),$(eval $(call ir_rules,$(level))))
-
 # Every own check but the floorplan's, on the final views of both levels
 own-checks:
 	@status=0; \
@@ -482,7 +458,6 @@ own-checks:
 	$(MAKE) --no-print-directory skew-fdp_slice || status=1; \
 	$(MAKE) --no-print-directory skew-fdp_top || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory ir-fdp_top || status=1; \
 	exit $$status
 
 .PHONY: own-checks

@@ -273,7 +273,15 @@ not those from ``scan_in``.
 7. Power and static IR drop
 ===========================
 
-The sign-off command's power and IR checks stop at the top before any
+This check was withdrawn once the top's locked limits named only the egress
+buffer's macro: the sign-off command's power and IR checks then ran on run
+31's database, at the workload's activity, and gave 224.5 mW and 2.482% on
+VDD and 2.424% on VSS (``signoff/pending``). The own check read the same
+database at OpenSTA's default activity and added no figure that the command
+does not give, so ``make ir-LEVEL`` and its scripts were removed. Its
+record follows.
+
+The sign-off command's power and IR checks stopped at the top before any
 figure, because the top's limits give the power of all three SRAM types and
 two of them are placed only inside the slices (``signoff/pending``). The
 own check ``make ir-LEVEL`` stands in. It reads the level's final database
