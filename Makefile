@@ -107,7 +107,7 @@ $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/floorplan,flow/libraries.tc
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/macros,flow/$(1)/plan.tcl flow/$(1)/macros.tcl flow/macro_placement.tcl,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/pdn,flow/$(1)/pdn.tcl,))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/scan,flow/scan.tcl,))
-$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global,flow/global_place.tcl $(wildcard flow/$(1)/wire_rc.tcl) $(wildcard flow/$(1)/stages.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(PLACE_DENSITY_$(1)) $(PLACE_MODE_$(1)) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global,flow/global_place.tcl $(wildcard flow/$(1)/wire_rc.tcl) $(wildcard flow/$(1)/stages.tcl) $(wildcard flow/$(1)/buses.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(PLACE_DENSITY_$(1)) $(PLACE_MODE_$(1)) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/place,flow/place.tcl $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/report,flow/report.tcl $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_func.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1))))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/chains,$(CHAINS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))

@@ -313,3 +313,97 @@ The outline (5.0 to 1), the slice origins and channels, which do not move
 along the row, the pin spans, which depend on the die width alone, and the
 corridor counts of section 8.2 were recomputed. The IR-drop shares were not
 recomputed for the taller die.
+
+4. Bus plan review
+==================
+
+The bus plan of the top level (Whiting-FDP Specification, section 8.10) was
+reviewed in the same way, against the requirements and the plan alone,
+with the stage table recomputed in independent OpenSTA models of the
+corridor stages. Its cases are listed below, with the change made to the
+plan for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R17
+     - A column's 80 um stage on M4 that also drops 50 um on M5 to a slice
+       pin reaches 107 ps of slew at the pin and 98 ps at the next
+       repeater, over a0's 90 ps. Over all pin positions 24 to 42% of the
+       stages on M4 lie between 70 and 90 ps, which would leave the a1 ECO
+       770 to 1,460 changes at the top against about 520 allowed. A merge
+       gate OR2x2 that drives a 50 um rise and 48 um of M4 reaches 126 ps.
+     - Serious
+     - Each slice pin that the top drives gets a tap buffer on its wire's
+       lane above the pin, and each pin that a slice drives a pickup buffer
+       there, so no drop loads a column's stage. The merge gate is an
+       OR2x6 on the outer wire's lane.
+     - Slew at 70 ps on the bus wires, run 32's global route
+   * - R18
+     - The completion and request buses leave out the slice's driving stage
+       and the stretch from the edge column to the OR that merges both
+       sides beside the packer. With 25 to 50 um drops the completion bus
+       takes 409 to 443 ps against the 400 ps of the plan.
+     - Major
+     - The pickup buffers take the drops out of the stages. A path from a
+       slice output has 450 ps, the outside share less skew, uncertainty
+       and the capture register's setup, and the plan now counts the
+       second OR and the stretch inside the centre region (430 ps on M4).
+       Capture registers for each side at the edge of the centre region
+       were not added, since the estimate meets the budget.
+     - Setup from the S0 and S3 ``cpl_`` and ``mrq_`` pins, run 32's
+       global route
+   * - R19
+     - The stage table was made without its stated 5% derate, because the
+       derate was set before the chain was linked. With it, a BUFx6f stage
+       of 80 um on M4 is 51.1 ps, not 47.7 ps, and the response bus to S0's
+       far pin takes 460.5 ps against 445 ps.
+     - Major
+     - The table is made again with the derate on cells and wires after
+       linking (50.1 ps). The response bus's estimate is 378 ps of wire
+       against 400 ps, with the tap buffers. A copy of the response
+       register at each edge of the centre region was not added.
+     - Setup to the S0 and S3 ``rsp_`` pins, run 32's global route
+   * - R20
+     - The script took a column only where the farthest pin lay 15 um
+       beyond it, so a stage could drive 94 um and a drop, 134 ps of slew
+       on M4 with a 55 um drop.
+     - Major
+     - A column is taken wherever a pin lies 3 um beyond it, and the
+       margin between a column and a chain's ends is 10 um. No held wire
+       between two planned cells is longer than 90.8 um, lane offsets
+       included.
+     - The script's output of run 32
+   * - R21
+     - The shortest boundary paths arrive 41.5 to 44.9 ps after the launch
+       clock at FF, and those of nets with no repeater 37.5 ps. With 30 ps
+       of skew between the levels a1 keeps about 0 ps, and the plan set no
+       such skew limit; 100 ps of skew scaled to FF would miss by 26 ps on
+       about 1,500 paths.
+     - Major
+     - The clock plan holds the skew between a top register and a slice's
+       port registers to 30 ps at FF, and hold repair pads the rest.
+     - Hold at FF and port skew, run 32's clock tree and sign-off
+   * - R22
+     - Beside the centre the north corridor carries about 1,380 wires,
+       96% of the 1,436 continuous tracks of M4 and M6, and its edge
+       column holds about 1,380 repeaters in 182 lanes. Section 8.2 put
+       the configuration bus in the south corridor.
+     - Major
+     - Section 8.2 is corrected. The remaining wires go to M2, left at 40%
+       in the corridors. The columns were not staggered between buses.
+     - Overflow between x 440 and 480 um in run 32's global route
+   * - R23
+     - The plan counted 10,000 repeaters at the top, where one repeater a
+       column needs at least 10,600 and probably about 23,000.
+     - Minor
+     - The specification gives the script's own count, 28,064 buffers and
+       2,208 merge gates, and the a1 bar is taken against the final
+       instance count.
+     - The script's output of run 32

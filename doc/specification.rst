@@ -32,8 +32,8 @@ Sources                          1,024 (four slices of 256), 12-bit source IDs
 Ingress to memory latency        at most 10 cycles without contention
 Sustained request rate           at least 950 requests per 1,000 cycles, 1,000 measured
 SRAMs                            24 (five in each slice, four in the top)
-Slice cells                      about 22,000 (estimate, to be replaced)
-Top cells                        about 16,000 plus about 10,000 repeaters (estimate, to be replaced)
+Slice cells                      about 50,000 after synthesis (planned size at RTL freeze)
+Top cells                        about 47,000 of its own after synthesis, plus 30,272 planned corridor cells (run 32)
 Outline                          1,141.9 by 227.6 um
 ===============================  ==============================================
 
@@ -436,9 +436,10 @@ ASAP7's M7 runs vertically, and the top cannot route a bus east to west over a
 slice. The buses run in two corridors of about 57 um north and south of the
 slice row, which also hold their repeaters, spare cells and free sites for the
 ECO. The north corridor carries the ingress bus (write data shared by the two
-slices of a side, and a header lane for each slice) and one completion bus a
-side. The south corridor carries one request bus and one response bus a side,
-the configuration bus and the scan chains. Bit i of the outer slice's request
+slices of a side, and a header lane for each slice), one completion bus a
+side and the configuration bus. The south corridor carries one request bus a
+side and the response bus. Section 8.10 gives each bus its layers and
+repeaters. Bit i of the outer slice's request
 or completion bus is ORed with bit i of the inner slice's bus in the corridor
 above the inner slice's pin, so one wire a bit continues to the centre. The
 completion buses' side ORs are ``fdp_bus_merge`` instances, whose hierarchy
@@ -464,12 +465,12 @@ Pins                                    Edge
 Top ``rx_``, ``tx_``                    north, over the centre region (x 483.9 to 675.9 um)
 Top ``clk``, ``rst_n``                  north, centre
 Top ``mreq_``, ``mrsp_``                south, over the centre region (x 483.9 to 675.9 um)
-Top ``apb_``, ``pclk``, ``presetn``     west
-Top ``test_mode``, ``scan_en``, scan    west
-Slice ``ing_``, ``cpl_``, ``rst_n``     north, on M3 and M5
+Top ``apb_``, ``pclk``, ``presetn``     west, southern half
+Top ``test_mode``, ``scan_en``, scan    west, northern half, since the slices' scan pins lie on their north edges
+Slice ``ing_``, ``cpl_``, ``rst_n``     north, on M5
 Slice ``clk``                           north, middle
-Slice ``mrq_``, ``rsp_``, ``cfg_``      south, on M3 and M5
-Slice ``test_mode``, ``scan_en``, scan  south
+Slice ``cfg_``, ``test_mode``, scan     north, at the end away from the centre, on M5
+Slice ``mrq_``, ``rsp_``                south, on M5
 ======================================  ============================================
 
 The link and memory pins lie inside the middle third of their edges (x 380.6
@@ -550,13 +551,15 @@ Ingress header lanes and credits, two slices        144
 Completion bus, ORed, and its announce and grant    549
 Request bus, ORed, and its announce and grant                  564
 Response bus and two valids                                    521
-Configuration bus and scan                                     140
+Configuration bus and scan                          140
 Reset                                               1
-Total                                               1,206      1,225
+Total                                               1,346      1,085
 ==================================================  =========  =========
 
-About 37% of the tracks are used. The rest covers the via stacks of the power
-grid, pin access to the repeaters and the drops to the slice pins. These
+About 40% of the north corridor's tracks are used. The rest covers the via
+stacks of the power grid, pin access to the repeaters and the drops to the
+slice pins, which section 8.10 counts against the tracks that the grid
+leaves. These
 counts hold only where a corridor carries the buses and their repeaters
 alone. Logic placed in a corridor takes most of M2 and part of M4 for its own
 wiring, and the corridor then overflows (section 8.9).
@@ -706,6 +709,164 @@ bus. A region of 200 um keeps the logic's own wiring out of the corridors
 over the slices. With the corridors of section 8.2 the outline is 5.0 to 1. A wider region lengthens the corridor runs to the far slices
 (section 8.8).
 
+8.10 Bus plan
+-------------
+
+The boundary buses run along the corridors from the edges of the centre
+region (x 479.9 and 679.9 um) to the slice pins. Their wires are held to a
+plan, because unplanned they were routed largely on M2 and M3, repair placed
+a repeater every 9 to 25 um, and the corridors beside the centre filled with
+cells and could not be routed in detail (runs 27 to 31). On run 31's global
+route, 40 to 45% of the wire of each 512-bit bus was on M2 and M3, and the
+four data buses carried about 34,000 buffers between them.
+
+Along a corridor a bus wire runs on M4 or M6, and its drops to the slice pins
+and to its cells run on M5 or M7. Each wire has a lane of its own, one row of
+the corridor, and is repeated in columns at fixed x positions 80 um apart,
+counted outwards from each edge of the centre region (x 479.9, 399.9, ...
+79.9 um on the west side and 679.9, 759.9, ... 1,079.9 um on the east side).
+A wire places one repeater in each column between its two ends, a BUFx6f in
+LVT. A wire that the top drives reaches each slice pin through a tap buffer
+(BUFx4f) on its lane above the pin, and a wire that a slice drives leaves
+the pin through a pickup buffer (BUFx6f) on its lane above the pin, so that
+no drop to a pin, up to 55 um long, loads a column's stage. The OR gate that
+merges bit i of the outer slice's request or completion bus with the inner
+slice's bit stands on the outer wire's lane above the inner slice's pin, as
+an OR2x6. The repeater at the edge of the centre region, whose driver or
+loads are placed later, is a BUFx16f that repair may size and buffer around.
+All these cells are placed by ``flow/fdp_top/buses.tcl`` before global
+placement, which finds the nets by their slice pins, and the wires between
+two of them are kept from further buffering. The script places 28,064
+buffers and 2,208 merge gates on 1,899 nets (run 32).
+
+The stage delay and slew of a BUFx6f chain were measured with OpenSTA on a
+chain of eight repeaters and distributed wires of the platform's layer
+figures (``scripts/repeater_pitch.tcl``), at SS with the 5% late derate on
+cells and wires and at FF with the 5% early derate. The table below gives
+the figures at 80 um and at the next pitch up.
+
+=========  ============  ==================  =============  ================
+Layer      Pitch (um)    SS stage (ps)       SS slew (ps)   FF stage (ps)
+=========  ============  ==================  =============  ================
+M4         80            50.1                50.0           26.7
+M4         100           60.8                69.1           33.4
+M6         80            43.3                37.3           21.6
+M6         100           50.3                48.8           26.0
+=========  ============  ==================  =============  ================
+
+At 100 um on M4 the slew already reaches A1's 70 ps on a straight wire, so
+the columns stand 80 um apart. The delay per millimetre is almost the same
+at both pitches. Within a column's stage the taps add only their input pins.
+
+Each boundary path has 600 ps outside the slice (section 8.8), of which
+clock skew and uncertainty take 130 ps. A path that a top register launches
+loses another 70 ps to the register's clock to output and its output
+inverter, which leaves 400 ps for the wire. A path from a slice output ends
+at a top register, whose setup takes about 20 ps, which leaves 450 ps. The
+table below gives each bus, the length from the edge of the centre region to
+its farthest bit, the repeaters that the farthest wire crosses, and the
+delay to or from the farthest pin at SS on M4 and on M6, with the entry
+stage, the taps and pickups (about 30 ps each), the merge gates (40 ps) and
+the stretch inside the centre region.
+
+===========================  ========  =====  ==========  ==========  ==================  ==========
+Bus                          Corridor  Bits   Far bit     Repeaters   Delay M4 / M6 (ps)  Budget (ps)
+===========================  ========  =====  ==========  ==========  ==================  ==========
+Ingress data, per side       north     512    444 um, S0  6           336 / 302           400
+Ingress headers, per slice   north     71     357 um, S0  5           282 / 254           400
+Completion data, per side    north     545    444 um, S0  5 + OR      430 / 385           450
+Request data, per side       south     560    422 um, S0  5 + OR      430 / 385           450
+Response data, all slices    south     520    422 um, S0  6           378 / 343           400
+Configuration, per stage     north     88     458 um, S0  6           400 / 360           930
+===========================  ========  =====  ==========  ==========  ==================  ==========
+
+S3 mirrors S0 on the east side, and the near slices S1 and S2 are reached
+through three repeaters. The response register sits beside the memory pins
+east of the middle, about 120 um from the west column, and its first wire,
+which the flow repairs, takes about 70 ps. The completion and request buses
+are merged across the two sides inside the centre region, which adds a
+second OR and up to 120 um of wire to the register. The configuration master
+stands in the middle of the die and reaches a stage in one full cycle, so
+its budget is the period less uncertainty and skew. Every bus meets its
+budget on M4 alone, the completion and request buses with 20 ps to spare and
+the others with 22 ps or more, so no far slice needs a register stage in the
+corridor, and ingress to request latency stays at the ten cycles of section
+3. These figures are estimates, which run 32's global route checks.
+
+Hold is checked at FF. The shortest boundary paths run to and from the near
+slices' pins within 80 um of the centre region, through the edge repeater
+and a tap: about 50 ps from the launch clock (clock to output 25 ps, the
+register's output inverter, a short stage and the tap), which covers a0's 5
+ps and a1's 10 ps of uncertainty and a skew of 30 ps between the levels at
+FF. Nets whose pins all lie within 60 um of the edge take no repeater and
+arrive after about 38 ps, which leaves a1 short by a few picoseconds at that
+skew, and hold repair pads them. The clock plan therefore holds the skew
+between a top register and a slice's port registers at FF to 30 ps.
+
+The corridors' supply of horizontal tracks at their fullest point, beside
+the centre region, is counted below with the power grid. The M2 to M7 via
+stacks under each M7 strap land a pad on M4 and M6 at every row's rail, so
+a wire on such a track cannot pass the strap's column, and the tracks that
+continue along a whole corridor are fewer than the layer offers.
+
+=============================================  ==========  ==========
+Tracks in 55.1 um of corridor rows             M4          M6
+=============================================  ==========  ==========
+Tracks                                         1,148       861
+Crossed by a via stack at each M7 strap        204         369
+Continuous along the corridor                  944         492
+=============================================  ==========  ==========
+
+The M4 pads are one track high and the M6 pads about two, which gives the
+counts above (M6 counted on the grid of run 31). The 1,436 continuous tracks
+of M4 and M6 carry the wires that pass the fullest point: in the north
+corridor 512 ingress data, 144 header and credit wires of two slices, 549
+completion wires with their announcements and grants, the configuration
+wires of two stages and the reset, about 1,380 in all, and in the south
+corridor 564 request and 521 response wires, 1,085 in all. The north
+corridor's buses thus take about 96% of the continuous tracks beside the
+centre, and the rest goes to M2, which the top's global route leaves at 40%
+in the corridors over the slices, where the cells' pin access needs it. Over
+the outer slices the corridors carry about half as many wires.
+
+The plan was reviewed as the architecture was (Whiting-FDP Design Review,
+section 4), and this section includes the fixes of that review.
+
+8.11 Clock plan
+---------------
+
+The core clock enters at the middle of the north edge and reaches the
+registers of both levels. The requirement of 100 ps of skew across the
+hierarchy, measured flat at SS, is shared out below, because the slices'
+trees are built and frozen before the top's.
+
+============================================================  ==========
+Share of the hierarchy's skew at SS                           Skew (ps)
+============================================================  ==========
+Arrival spread of a slice's own registers                     40
+Arrival spread of the top's own registers                     40
+Top's balance of its registers against the slices' mean       20
+Total                                                         100
+============================================================  ==========
+
+A slice's timing view gives its clock pin the insertion delay of its tree
+as the earliest and latest register clock paths (291.7 and 527.1 ps at SS in
+the views of run 29). The top takes their mean as the slices' latency,
+drives the four slice clock pins from the clock pin through one trunk a side
+that splits into two equal arms, and delays the root of its own register
+tree until its registers' mean arrival equals the slices' pin arrival plus
+that latency. Each configuration stage, which stands alone over its slice,
+has a line of its own from the clock pin. Every clock gate of 16 registers
+or more drives its branch through an ICGx4, and a gated branch that arrives
+early on the top's mean waits behind delay stages at its gate.
+
+Port budgets count from the mean register clock arrival, so a register on a
+boundary path is held within 50 ps of the mean of its level at every corner
+(the sign-off command's port skew check). The shortest boundary paths of
+the bus plan (section 8.10) keep hold at FF only while a top register and
+the slice port register that it talks to are clocked within 30 ps of each
+other at FF, which is the flat skew limit between the levels at FF.
+
 9. Timing budgets
 =================
 
@@ -737,6 +898,26 @@ Port delays count from the mean register clock arrival. The port delays above
 apply in ``func``, except for the scan ports. The reset pins are bounded by a
 maximum delay of one period of the capturing clock, with their hold check
 removed, because they feed synchronisers.
+
+The flow repairs hold against a margin above the 5 ps of uncertainty, so
+that sign-off finds the paths met. At the top the margin is 10 ps. Its
+terms are listed below.
+
+==============================================================  ==========
+Term of the top's hold repair margin                            Margin (ps)
+==============================================================  ==========
+Flat timing against the slices' views, at the boundary          5
+Room for a1's 10 ps of uncertainty, where a buffer is placed     5
+Flow's final extraction against sign-off's (equal in run 31)     0
+Total                                                           10
+==============================================================  ==========
+
+The flat timing of the levels found hold across the boundary 4 to 6 ps
+worse than the top with the slices' views, because a view counts the
+slice's clock pin load once. The a1 room is taken only where repair adds a
+cell anyway, since a margin that made repair pad every path by another 5 ps
+would grow the hold buffers past their share of area. The slice's own
+margin is derived with its clock tree in section 8.
 
 10. Revision a1
 ===============
@@ -789,7 +970,7 @@ Average cell area before scan               0.18 um2
 Slice size                                  192 by 86 um
 Outline                                     920 by 184 um
 Corridor width                              48 um
-Repeated wire delay at SS                   45 ps per 100 um
+Repeated wire delay at SS                   45 ps per 100 um (63 ps per 100 um on M4 with OCV, section 8.10)
 Slice port split                            600 ps outside, 400 ps inside
 Macro timing                                typical view with 10% derate
 ==========================================  ===================================

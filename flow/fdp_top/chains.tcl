@@ -65,44 +65,65 @@ set chain_pins [list \
 
 # Order
 # The scan pins sit on the west edge, so each clock's flops are cut into
-# bands of equal count from north to south. A chain runs east through the
-# upper half of its band and back west through the lower half, so that both
-# ends lie at the west edge. Within a half band the flops go clock gate by
-# clock gate, each group column by column, which keeps neighbours on one
-# leaf of the tree and spares the scan inputs their hold cells.
+# bands of equal count from north to south. A chain runs east and back west
+# through its band, so that both ends lie at the west edge. The band is cut
+# into strips of 50 um in x, and the chain takes the upper half of each
+# strip on its way east and the lower half on its way back. The configuration
+# stages stand alone over their slices, and with halves cut over the whole
+# band one chain went out to S3's stage and came back to the middle of the
+# die in a single 350 um hop (run 31). Within a half strip the flops go
+# clock gate by clock gate, each group column by column, which keeps
+# neighbours on one leaf of the tree and spares the scan inputs their hold
+# cells.
 set column_width [expr {round(2.16 * $units)}]
-proc band_order {band} {
+set strip_width  [expr {round(50.0 * $units)}]
+
+proc part_order {part direction} {
   global column_width
-  set half [expr {[llength $band] / 2}]
+  set keyed {}
+  set columns [dict create]
+  foreach flop $part {
+    lassign $flop inst x y
+    set column [expr {$x / $column_width}]
+    if {$direction eq "west"} {
+      set column [expr {-$column}]
+    }
+    set rank [expr {($column % 2) ? -$y : $y}]
+    set group [[[$inst findITerm CLK] getNet] getName]
+    dict lappend columns $group $column
+    lappend keyed [list $column $rank $inst $group]
+  }
+  set places {}
+  dict for {group list} $columns {
+    lappend places [list $group [expr {double([tcl::mathop::+ {*}$list]) / [llength $list]}]]
+  }
+  set rank_of [dict create]
+  foreach entry [lsort -real -index 1 $places] {
+    dict set rank_of [lindex $entry 0] [dict size $rank_of]
+  }
+  set keyed [lmap entry $keyed {linsert $entry 0 [dict get $rank_of [lindex $entry 3]]}]
   set order {}
-  foreach part [list [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]] direction {east west} {
-    set keyed {}
-    set columns [dict create]
-    foreach flop $part {
-      lassign $flop inst x y
-      set column [expr {$x / $column_width}]
-      if {$direction eq "west"} {
-        set column [expr {-$column}]
-      }
-      set rank [expr {($column % 2) ? -$y : $y}]
-      set group [[[$inst findITerm CLK] getNet] getName]
-      dict lappend columns $group $column
-      lappend keyed [list $column $rank $inst $group]
-    }
-    set places {}
-    dict for {group list} $columns {
-      lappend places [list $group [expr {double([tcl::mathop::+ {*}$list]) / [llength $list]}]]
-    }
-    set rank_of [dict create]
-    foreach entry [lsort -real -index 1 $places] {
-      dict set rank_of [lindex $entry 0] [dict size $rank_of]
-    }
-    set keyed [lmap entry $keyed {linsert $entry 0 [dict get $rank_of [lindex $entry 3]]}]
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-      lappend order [lindex $entry 3]
-    }
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend order [lindex $entry 3]
   }
   return $order
+}
+
+proc band_order {band} {
+  global strip_width
+  set strips [dict create]
+  foreach flop $band {
+    dict lappend strips [expr {[lindex $flop 1] / $strip_width}] $flop
+  }
+  set out {}
+  set back {}
+  foreach strip [lsort -integer [dict keys $strips]] {
+    set flops [lsort -integer -decreasing -index 2 [dict get $strips $strip]]
+    set half [expr {([llength $flops] + 1) / 2}]
+    lappend out {*}[part_order [lrange $flops 0 [expr {$half - 1}]] east]
+    set back [concat [part_order [lrange $flops $half end] west] $back]
+  }
+  return [concat $out $back]
 }
 
 set chains {}

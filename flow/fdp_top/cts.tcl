@@ -76,6 +76,33 @@ dict for {slice pins} $stage_clocks {
   }
 }
 
+# Clock gate drive
+# Synthesis maps every gate to ICGx1, which then drives the root of its
+# branch's tree over the wire to its registers. On run 31's routed wires the
+# packer's spare gate, with 512 registers, gave a 136 ps slew there and
+# clocked its registers 247 ps after the skid registers that feed them. A
+# gate with 16 registers or more drives through an ICGx4 of the same
+# threshold voltage, and is legalized with the tree's buffers, also where
+# the stage placed it by hand.
+set sized_gates 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_(ASAP7_75t_[A-Z]+)$} $name -> suffix]} {
+    continue
+  }
+  set sinks 0
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    set sinks [expr {[llength [$gated getITerms]] - 1}]
+  }
+  if {$sinks >= 16} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_$suffix]
+    $inst setPlacementStatus PLACED
+    incr sized_gates
+  }
+}
+utl::report "$sized_gates clock gates sized to ICGx4"
+
 # Register tree
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on
 # M5 at about 19.

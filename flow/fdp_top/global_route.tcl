@@ -52,6 +52,25 @@ foreach net [[ord::get_db_block] getNets] {
 # which is read before detailed routing.
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.16
 
+# Corridor layers
+# The bus plan runs the corridors' wires on M4 and M6 and their drops on M5
+# and M7 (Whiting-FDP Specification, section 8.10). The router has no layer
+# range for a net of its own, so M2 is kept for the repeaters' pin access in
+# the corridors over the slices, where it offers a bus wire little room.
+source $::env(FLOW_DIR)/fdp_top/plan.tcl
+set west_edge [expr {$slice_x1 + $slice_width}]
+set east_edge $slice_x2
+set north_low [expr {$slice_y + $slice_height + $slice_halo}]
+set south_high [expr {$slice_y - $slice_halo}]
+foreach region [list \
+  [list $core_left $north_low $west_edge $core_top] \
+  [list $east_edge $north_low $core_right $core_top] \
+  [list $core_left $core_bottom $west_edge $south_high] \
+  [list $east_edge $core_bottom $core_right $south_high] \
+] {
+  set_global_routing_region_adjustment $region -layer M2 -adjustment 0.6
+}
+
 # Pin access first, so that the guides start at the pins' access points
 pin_access
 

@@ -80,7 +80,11 @@ set pin_strip  8.0
 # west of the clock and egress east of it, so that no link wire runs along
 # the corridor over a slice. The memory ports do the same on the south edge,
 # requests west and responses east. APB, scan and test are on the west edge,
-# APB to the north.
+# scan and test to the north, because the slices' scan pins lie on their
+# north edges. With the scan pins on the southern half, the scan wires of S0
+# and S1 crossed S0 from the north corridor to the south one, where the
+# slice leaves the top only M7, and the global route left 788 overflows on
+# M3 over S0 on four of them (run 32).
 set pin_layers_vertical   {M3 M5}
 set pin_layers_horizontal {M4 M6}
 set third         [expr {$die_width / 3}]
@@ -90,5 +94,5 @@ set rx_region     [list $port_west [expr {$centre_x - 3.0}]]
 set tx_region     [list [expr {$centre_x + 3.0}] $port_east]
 set mreq_region   [list $port_west [expr {$centre_x - 1.0}]]
 set mrsp_region   [list [expr {$centre_x + 1.0}] $port_east]
-set apb_region    [list [expr {$die_height / 2 + 2.0}] [expr {$die_height - 4.0}]]
-set test_region   [list 4.0 [expr {$die_height / 2 - 2.0}]]
+set apb_region    [list 4.0 [expr {$die_height / 2 - 2.0}]]
+set test_region   [list [expr {$die_height / 2 + 2.0}] [expr {$die_height - 4.0}]]

@@ -5,13 +5,15 @@
 read_db $::env(BUILD)/global_route.odb
 
 # Route
-# One round only. The first round left 106,478 markers in 62 minutes and
-# the second needed about 80 minutes for half of them (run 27), so a full
-# route could not end in a working day. The round's markers are counted in
-# the report and stay open until the top's congestion is mended.
+# The bus plan holds the corridors' wires to their columns and lanes, and
+# the route runs its full rounds, bounded as in the slice, so that a corner
+# that will not clear ends the stage with its markers counted in the report.
+# Before the plan a single round left 106,478 markers in 62 minutes and the
+# second needed about 80 minutes for half of them (run 27).
 detailed_route \
-  -droute_end_iter      0 \
+  -droute_end_iter      30 \
   -output_drc           $::env(BUILD)/reports/route_drc.rpt \
+  -drc_report_iter_step 5 \
   -verbose              1
 
 # Antennas on the final wires

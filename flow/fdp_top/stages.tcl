@@ -109,10 +109,18 @@ place_fixed u_apb/u_master. \
   [expr {round(($centre_x - 15.0) * $units)}] $row_bottom \
   [expr {round(($centre_x + 15.0) * $units)}] [expr {$row_bottom + 20 * $units}]
 
-# Core reset synchroniser beside the master
-# Its last stage is the core reset register, which closes rx_ready, tx_valid,
-# mreq_valid and mrsp_ready within their output budgets, and those ports sit
-# at the middle of the north and south edges.
+# Core reset synchroniser at the middle of the centre region's height
+# Its last stage is the core reset register, and its gate copy closes
+# rx_ready and tx_valid on the north edge and mreq_valid and mrsp_ready on
+# the south edge, all four within their output budgets and all near the
+# middle of the die's width. Beside the APB master in the north corridor the
+# gate copy missed the output budget at mreq_valid by 28.5 ps (run 31), so
+# the synchroniser stands west of the egress buffer's pin strip, halfway
+# between both edges.
+set sync_right [expr {$centre_x - $bank_gap / 2 - 33.25 - $macro_halo - $pin_strip - 1.0}]
 place_fixed u_core_ctrl.u_core_reset_sync. \
-  [expr {round(($centre_x - 15.0) * $units)}] $row_bottom \
-  [expr {round(($centre_x + 15.0) * $units)}] [expr {$row_bottom + 20 * $units}]
+  [expr {round(($sync_right - 12.0) * $units)}] [expr {round(($die_height / 2 - 6.0) * $units)}] \
+  [expr {round($sync_right * $units)}] [expr {round(($die_height / 2 + 6.0) * $units)}]
+
+# Corridor repeaters and bus merge gates
+source $::env(FLOW_DIR)/fdp_top/buses.tcl
