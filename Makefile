@@ -271,23 +271,6 @@ signoff: top
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The slice through global placement, held to its constraints, macros and
-# supplies
-ci-flow: build/fdp_slice/$(REV)/global.odb
-	$(call openroad_stage,fdp_slice,flow/checks.tcl,checks_func,MODE=func DATABASE=$(CURDIR)/$<)
-	$(call openroad_stage,fdp_slice,flow/checks.tcl,checks_shift,MODE=shift DATABASE=$(CURDIR)/$<)
-
-# Landing checks: sign-off's lock, design, bench, coverage and mutant checks on
-# both levels, the slice through global placement, the early sign-off of the
-# placed slice and of the synthesised top, and the floorplan targets of the
-# placed slice
-ci: ci-flow views build/fdp_top/$(REV)/synth.v
-	signoff run signoff/fdp_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fdp_slice
-	signoff run signoff/fdp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fdp_top
-	signoff run signoff/fdp_slice.toml --early build/fdp_slice/$(REV)/global.odb
-	signoff run signoff/fdp_top.toml --early build/fdp_top/$(REV)/synth.v
-	$(fdp_slice_RUN) DATABASE=$(CURDIR)/build/fdp_slice/$(REV)/global.odb openroad -no_splash -exit scripts/check_floorplan.tcl
-
 # Floorplan and scan targets on both placed levels
 check-floorplan: $(foreach level,$(LEVELS),build/$(level)/$(REV)/place.odb)
 	$(foreach level,$(LEVELS),$($(level)_RUN) DATABASE=$(CURDIR)/build/$(level)/$(REV)/place.odb openroad -no_splash -exit scripts/check_floorplan.tcl &&) true
@@ -298,6 +281,91 @@ model:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/$(REV))
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Landing checks, side by side: sign-off's RTL checks of both levels, the
+# slice through global placement with its constraint checks, the slice's
+# views and the top's synthesis on them, the early sign-off of the placed
+# slice and of the synthesised top, and the floorplan targets of the placed
+# slice. Each step writes its output to build/ci/STEP.log and prints one
+# line when it ends, or the end of its log when it fails. The other steps
+# go on (make -k), and ci fails at the end.
+
+# Core budget
+# Every step takes one job slot. Two slots go to the RTL checks and the rest
+# to the layout steps, and since every layout step after placement runs on
+# one thread, the steps never use more than CI_CORES cores together.
+CI_CORES           ?= 15
+CI_PLACE_THREADS   ?= $(shell expr $(CI_CORES) / 3)
+CI_CORES_fdp_top   ?= $(shell expr \( $(CI_CORES) - $(CI_PLACE_THREADS) \) \* 3 / 5)
+CI_CORES_fdp_slice ?= $(shell expr $(CI_CORES) - $(CI_PLACE_THREADS) - $(CI_CORES_fdp_top))
+CI_JOBS             = $(shell expr $(CI_PLACE_THREADS) + 2)
+
+CI_RTL_CHECKS = lock,design,bench,coverage,mutants
+CI_PLACED     = $(CURDIR)/build/fdp_slice/$(REV)/global.odb
+CI_STEPS      = ci-rtl-fdp_slice ci-rtl-fdp_top ci-flow ci-views ci-early-fdp_slice ci-early-fdp_top ci-floorplan
+
+# One step: its name, then its command
+define ci_step
+@mkdir -p build/ci
+@start=$$(date +%s); status=0; \
+{ $(2); } > build/ci/$(1).log 2>&1 || status=$$?; \
+took=$$(( $$(date +%s) - start )); \
+if [ $$status -eq 0 ]; then \
+  echo "$(1): passed in $$took s, at $$(date +%T)"; \
+else \
+  echo "$(1): FAILED with status $$status in $$took s, at $$(date +%T); end of build/ci/$(1).log:"; \
+  tail -n 40 build/ci/$(1).log; exit 1; \
+fi
+endef
+
+# Sign-off's RTL checks
+ci-rtl-fdp_slice:
+	$(call ci_step,rtl-fdp_slice,signoff run signoff/fdp_slice.toml --only $(CI_RTL_CHECKS) --out build/signoff/ci-fdp_slice -j $(CI_CORES_fdp_slice))
+
+ci-rtl-fdp_top:
+	$(call ci_step,rtl-fdp_top,signoff run signoff/fdp_top.toml --only $(CI_RTL_CHECKS) --out build/signoff/ci-fdp_top -j $(CI_CORES_fdp_top))
+
+# Slice through global placement
+ci-place:
+	$(call ci_step,place,$(MAKE) --no-print-directory global-fdp_slice THREADS=$(CI_PLACE_THREADS))
+
+# Constraints, macros and supplies of the placed slice
+ci-checks-func ci-checks-shift: ci-checks-%: ci-place
+	$(call ci_step,checks-$*,$(fdp_slice_RUN) MODE=$* DATABASE=$(CI_PLACED) openroad -threads 1 -no_splash -exit flow/checks.tcl)
+
+ci-flow: ci-checks-func ci-checks-shift
+
+# Slice views and top synthesis
+ci-views: ci-place
+	$(call ci_step,views,$(MAKE) --no-print-directory views THREADS=1)
+
+ci-synth-fdp_top: ci-views
+	$(call ci_step,synth-fdp_top,$(MAKE) --no-print-directory synth-fdp_top THREADS=1)
+
+# Early sign-off
+ci-early-fdp_slice: ci-place
+	$(call ci_step,early-fdp_slice,signoff run signoff/fdp_slice.toml --early $(CI_PLACED) -j 1)
+
+ci-early-fdp_top: ci-synth-fdp_top
+	$(call ci_step,early-fdp_top,signoff run signoff/fdp_top.toml --early build/fdp_top/$(REV)/synth.v -j 1)
+
+# Floorplan and scan targets
+ci-floorplan: ci-place
+	$(call ci_step,floorplan,$(fdp_slice_RUN) DATABASE=$(CI_PLACED) openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl)
+
+# Every step, then the verdict
+ci:
+	@echo "ci: $(CI_JOBS) jobs on $(CI_CORES) cores, placement on $(CI_PLACE_THREADS) threads, RTL checks on $(CI_CORES_fdp_slice) cores (slice) and $(CI_CORES_fdp_top) (top)"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS) || status=1; \
+	took=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then echo "ci: passed in $$took s"; else echo "ci: FAILED in $$took s"; fi; \
+	exit $$status
+
+.PHONY: ci-place ci-checks-func ci-checks-shift ci-synth-fdp_top $(CI_STEPS)
 
 # ============================================================================
 # Own checks
