@@ -294,18 +294,24 @@ clean:
 # go on (make -k), and ci fails at the end.
 
 # Core budget
-# Every step takes one job slot. Two slots go to the RTL checks and the rest
-# to the layout steps, and since every layout step after placement runs on
-# one thread, the steps never use more than CI_CORES cores together.
+# The RTL runs of the two levels take CI_CORES_fdp_top and CI_CORES_fdp_slice
+# cores, and the layout steps take the rest, CI_LAYOUT_THREADS. Placement
+# runs on that many threads and every later layout step on one, in as many
+# job slots, and make has one more slot for each RTL run. So the steps never
+# use more than CI_CORES cores together.
 CI_CORES           ?= 15
-CI_PLACE_THREADS   ?= $(shell expr $(CI_CORES) / 3)
-CI_CORES_fdp_top   ?= $(shell expr \( $(CI_CORES) - $(CI_PLACE_THREADS) \) \* 3 / 5)
-CI_CORES_fdp_slice ?= $(shell expr $(CI_CORES) - $(CI_PLACE_THREADS) - $(CI_CORES_fdp_top))
-CI_JOBS             = $(shell expr $(CI_PLACE_THREADS) + 2)
+CI_LAYOUT_THREADS  ?= $(shell expr $(CI_CORES) / 5)
+CI_CORES_fdp_top   ?= $(shell expr \( $(CI_CORES) - $(CI_LAYOUT_THREADS) \) \* 3 / 5)
+CI_CORES_fdp_slice ?= $(shell expr $(CI_CORES) - $(CI_LAYOUT_THREADS) - $(CI_CORES_fdp_top))
+CI_JOBS             = $(shell expr $(CI_LAYOUT_THREADS) + 2)
 
 CI_RTL_CHECKS = lock,design,bench,coverage,mutants
 CI_PLACED     = $(CURDIR)/build/fdp_slice/$(REV)/global.odb
-CI_STEPS      = ci-rtl-fdp_slice ci-rtl-fdp_top ci-flow ci-views ci-early-fdp_slice ci-early-fdp_top ci-floorplan
+
+# Steps start in this order when a job slot is free. The top's RTL run and
+# the chain from the slice's synthesis to the top's early run are the
+# longest, so they start first.
+CI_STEPS = ci-rtl-fdp_top ci-early-fdp_top ci-rtl-fdp_slice ci-early-fdp_slice ci-flow ci-floorplan
 
 # One step: its name, then its command
 define ci_step
@@ -322,15 +328,12 @@ fi
 endef
 
 # Sign-off's RTL checks
-ci-rtl-fdp_slice:
-	$(call ci_step,rtl-fdp_slice,signoff run signoff/fdp_slice.toml --only $(CI_RTL_CHECKS) --out build/signoff/ci-fdp_slice -j $(CI_CORES_fdp_slice))
-
-ci-rtl-fdp_top:
-	$(call ci_step,rtl-fdp_top,signoff run signoff/fdp_top.toml --only $(CI_RTL_CHECKS) --out build/signoff/ci-fdp_top -j $(CI_CORES_fdp_top))
+ci-rtl-fdp_slice ci-rtl-fdp_top: ci-rtl-%:
+	$(call ci_step,rtl-$*,signoff run signoff/$*.toml --only $(CI_RTL_CHECKS) --out build/signoff/ci-$* -j $(CI_CORES_$*))
 
 # Slice through global placement
 ci-place:
-	$(call ci_step,place,$(MAKE) --no-print-directory global-fdp_slice THREADS=$(CI_PLACE_THREADS))
+	$(call ci_step,place,$(MAKE) --no-print-directory global-fdp_slice THREADS=$(CI_LAYOUT_THREADS))
 
 # Constraints, macros and supplies of the placed slice
 ci-checks-func ci-checks-shift: ci-checks-%: ci-place
@@ -358,14 +361,14 @@ ci-floorplan: ci-place
 
 # Every step, then the verdict
 ci:
-	@echo "ci: $(CI_JOBS) jobs on $(CI_CORES) cores, placement on $(CI_PLACE_THREADS) threads, RTL checks on $(CI_CORES_fdp_slice) cores (slice) and $(CI_CORES_fdp_top) (top)"
+	@echo "ci: $(CI_CORES) cores, $(CI_CORES_fdp_top) for the top's RTL checks, $(CI_CORES_fdp_slice) for the slice's, $(CI_LAYOUT_THREADS) for the layout"
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS) || status=1; \
 	took=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 0 ]; then echo "ci: passed in $$took s"; else echo "ci: FAILED in $$took s"; fi; \
 	exit $$status
 
-.PHONY: ci-place ci-checks-func ci-checks-shift ci-synth-fdp_top $(CI_STEPS)
+.PHONY: ci-place ci-checks-func ci-checks-shift ci-views ci-synth-fdp_top $(CI_STEPS)
 
 # ============================================================================
 # Own checks
