@@ -311,7 +311,7 @@ CI_PLACED     = $(CURDIR)/build/fdp_slice/$(REV)/global.odb
 # Steps start in this order when a job slot is free. The top's RTL run and
 # the chain from the slice's synthesis to the top's early run are the
 # longest, so they start first.
-CI_STEPS = ci-rtl-fdp_top ci-early-fdp_top ci-rtl-fdp_slice ci-early-fdp_slice ci-flow ci-floorplan
+CI_STEPS = ci-rtl-fdp_top ci-top ci-rtl-fdp_slice ci-early-fdp_slice ci-flow ci-floorplan
 
 # One step: its name, then its command
 define ci_step
@@ -341,19 +341,16 @@ ci-checks-func ci-checks-shift: ci-checks-%: ci-place
 
 ci-flow: ci-checks-func ci-checks-shift
 
-# Slice views and top synthesis
-ci-views: ci-place
-	$(call ci_step,views,$(MAKE) --no-print-directory views THREADS=1)
+# Slice views, top synthesis on them and the top's early sign-off
+# They share one job slot, so that the longest chain after placement never
+# waits for a slot between its steps.
+ci-top: ci-place
+	$(call ci_step,synth-fdp_top,$(MAKE) --no-print-directory synth-fdp_top views THREADS=1)
+	$(call ci_step,early-fdp_top,signoff run signoff/fdp_top.toml --early build/fdp_top/$(REV)/synth.v -j 1)
 
-ci-synth-fdp_top: ci-views
-	$(call ci_step,synth-fdp_top,$(MAKE) --no-print-directory synth-fdp_top THREADS=1)
-
-# Early sign-off
+# Early sign-off of the placed slice
 ci-early-fdp_slice: ci-place
 	$(call ci_step,early-fdp_slice,signoff run signoff/fdp_slice.toml --early $(CI_PLACED) -j 1)
-
-ci-early-fdp_top: ci-synth-fdp_top
-	$(call ci_step,early-fdp_top,signoff run signoff/fdp_top.toml --early build/fdp_top/$(REV)/synth.v -j 1)
 
 # Floorplan and scan targets
 ci-floorplan: ci-place
@@ -368,7 +365,7 @@ ci:
 	if [ $$status -eq 0 ]; then echo "ci: passed in $$took s"; else echo "ci: FAILED in $$took s"; fi; \
 	exit $$status
 
-.PHONY: ci-place ci-checks-func ci-checks-shift ci-views ci-synth-fdp_top $(CI_STEPS)
+.PHONY: ci-place ci-checks-func ci-checks-shift $(CI_STEPS)
 
 # ============================================================================
 # Own checks
