@@ -295,14 +295,16 @@ clean:
 
 # Core budget
 # The RTL runs of the two levels take CI_CORES_fdp_top and CI_CORES_fdp_slice
-# cores, and the layout steps take the rest, CI_LAYOUT_THREADS. Placement
-# runs on that many threads and every later layout step on one, in as many
-# job slots, and make has one more slot for each RTL run. So the steps never
-# use more than CI_CORES cores together.
+# cores, and the layout steps take CI_LAYOUT_THREADS. Placement runs on that
+# many threads and every later layout step on one, in as many job slots, and
+# make has one more slot for each RTL run. CI_SPARE cores are kept free
+# because the sign-off command starts some short one-thread tools outside
+# its -j count.
 CI_CORES           ?= 15
+CI_SPARE           ?= 1
 CI_LAYOUT_THREADS  ?= $(shell expr $(CI_CORES) / 5)
-CI_CORES_fdp_top   ?= $(shell expr \( $(CI_CORES) - $(CI_LAYOUT_THREADS) \) \* 3 / 5)
-CI_CORES_fdp_slice ?= $(shell expr $(CI_CORES) - $(CI_LAYOUT_THREADS) - $(CI_CORES_fdp_top))
+CI_CORES_fdp_top   ?= $(shell expr \( $(CI_CORES) - $(CI_SPARE) - $(CI_LAYOUT_THREADS) \) \* 3 / 5)
+CI_CORES_fdp_slice ?= $(shell expr $(CI_CORES) - $(CI_SPARE) - $(CI_LAYOUT_THREADS) - $(CI_CORES_fdp_top))
 CI_JOBS             = $(shell expr $(CI_LAYOUT_THREADS) + 2)
 
 CI_RTL_CHECKS = lock,design,bench,coverage,mutants
@@ -358,7 +360,7 @@ ci-floorplan: ci-place
 
 # Every step, then the verdict
 ci:
-	@echo "ci: $(CI_CORES) cores, $(CI_CORES_fdp_top) for the top's RTL checks, $(CI_CORES_fdp_slice) for the slice's, $(CI_LAYOUT_THREADS) for the layout"
+	@echo "ci: $(CI_CORES) cores, $(CI_CORES_fdp_top) for the top's RTL checks, $(CI_CORES_fdp_slice) for the slice's, $(CI_LAYOUT_THREADS) for the layout, $(CI_SPARE) spare"
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS) || status=1; \
 	took=$$(( $$(date +%s) - start )); \
