@@ -141,7 +141,7 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan and scan target check |
+| `make ci` | The test command, run side by side: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan and scan target check |
 | `make place` | Both levels from RTL through placement, with cell counts, timing reports and pictures under `build/` |
 | `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (about 2.5 hours on eight threads in run 12, 86 minutes of it in detailed route) |
 | `make top` | `make route`, then the top through scan chains, clock tree, global and detailed route (one round), fill, final database and GDS on the routed slice's views (about 80 minutes on ten threads after placement in run 29) |
@@ -149,8 +149,51 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
 | `make own-checks` | The project's own checks on the final views: four-state reset simulation, SLVT and hold-buffer share, scan shift through every chain, clock skew and flat timing across the levels, and the top's power and IR drop (`make fourstate`, `check-cells`, `scan-shift`, `skew-LEVEL`, `flat-timing` and `ir-LEVEL` run one each) |
 
-`.ci/run` installs what it needs and calls `make ci`. Results go to `build/`,
-which is not part of the repository.
+`.ci/run` installs what it needs and calls `make ci`, which runs the landing
+checks side by side as make jobs. Results go to `build/`, which is not part
+of the repository. Sign-off's RTL checks of each level (one `signoff run
+--only` a level) start beside the slice's synthesis and global placement.
+Once the slice is placed, one job builds the slice's views, synthesises the
+top on them and runs the top's early sign-off, while the slice's constraint
+checks in both modes, its early sign-off and the floorplan and scan target
+check take the other job slots. Each step writes its output to
+`build/ci/STEP.log` and prints one line with its time when it ends, or the
+last 40 lines of its log when it fails. A failed step stops only the steps
+that need its result, and `make ci` fails after the others have ended.
+
+`CI_CORES` (15 by default) sets the cores that CI may use. Of 15, the top's
+RTL run gets 6, the slice's 5 and the layout steps 3, as placement threads
+and then as one-thread jobs, and one core is kept spare for the short
+one-thread tools that the sign-off command starts outside its `-j` count.
+The top's mutants gain most from cores. Global placement took 576 s on two
+threads (commit b552f44) and 745 to 1,030 s on one (commits 58b1894 to
+d61a8e9) in test runs on a shared machine.
+
+The following table gives the steps of one run of `.ci/run` from a fresh
+clone of commit d61a8e9, with an empty home and build folder, on 6 cores
+(`taskset -c 0-5` with `CI_CORES=6 CI_SPARE=0`, so 3, 2 and 1 cores) while
+other place-and-route runs shared the machine. It lists each step's time
+and when it ended, counted from the start of the run. The whole run took
+1,247 s (20.8 minutes) and passed. The default split on 15 idle cores has
+not been timed.
+
+| Step | Contents | Cores | Time (s) | Ended (s) |
+|---|---|---|---|---|
+| `rtl-fdp_top` | Lock, design, bench, coverage and mutants of the top | 3 | 1,190 | 1,190 |
+| `rtl-fdp_slice` | The same checks of the slice | 2 | 717 | 717 |
+| `place` | Slice synthesis (about 147 s), floorplan to scan (11 s) and global placement (745 s) | 1 | 903 | 903 |
+| `synth-fdp_top` | The slice's three views (50 s) and the top's synthesis | 1 | 148 | 1,051 |
+| `early-fdp_top` | `signoff run --early` on the synthesised top | 1 | 145 | 1,196 |
+| `early-fdp_slice` | `signoff run --early` on the placed slice | 1 | 214 | 1,117 |
+| `checks-func` | Constraints, macros and supplies of the placed slice in functional mode | 1 | 63 | 1,180 |
+| `checks-shift` | The same in scan shift | 1 | 67 | 1,247 |
+| `floorplan` | Floorplan and scan targets of the placed slice | 1 | 1 | 1,191 |
+
+A run from a scratch clone of the same commit, with `scan_en` misspelt in
+the slice's shift constraints, failed as it should. `checks-shift` and
+`early-fdp_slice` failed and printed the tool's lines (`port 'scan_enable'
+not found`), every other step passed, and `make ci` ended with `ci: FAILED`
+and exit status 2 after 1,344 s.
 
 ## Layout of the repository
 
