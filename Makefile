@@ -271,23 +271,6 @@ signoff: top
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The slice through global placement, held to its constraints, macros and
-# supplies
-ci-flow: build/fdp_slice/$(REV)/global.odb
-	$(call openroad_stage,fdp_slice,flow/checks.tcl,checks_func,MODE=func DATABASE=$(CURDIR)/$<)
-	$(call openroad_stage,fdp_slice,flow/checks.tcl,checks_shift,MODE=shift DATABASE=$(CURDIR)/$<)
-
-# Landing checks: sign-off's lock, design, bench, coverage and mutant checks on
-# both levels, the slice through global placement, the early sign-off of the
-# placed slice and of the synthesised top, and the floorplan targets of the
-# placed slice
-ci: ci-flow views build/fdp_top/$(REV)/synth.v
-	signoff run signoff/fdp_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fdp_slice
-	signoff run signoff/fdp_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-fdp_top
-	signoff run signoff/fdp_slice.toml --early build/fdp_slice/$(REV)/global.odb
-	signoff run signoff/fdp_top.toml --early build/fdp_top/$(REV)/synth.v
-	$(fdp_slice_RUN) DATABASE=$(CURDIR)/build/fdp_slice/$(REV)/global.odb openroad -no_splash -exit scripts/check_floorplan.tcl
-
 # Floorplan and scan targets on both placed levels
 check-floorplan: $(foreach level,$(LEVELS),build/$(level)/$(REV)/place.odb)
 	$(foreach level,$(LEVELS),$($(level)_RUN) DATABASE=$(CURDIR)/build/$(level)/$(REV)/place.odb openroad -no_splash -exit scripts/check_floorplan.tcl &&) true
@@ -298,6 +281,93 @@ model:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/$(REV))
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Landing checks, side by side: sign-off's RTL checks of both levels, the
+# slice through global placement with its constraint checks, the slice's
+# views and the top's synthesis on them, the early sign-off of the placed
+# slice and of the synthesised top, and the floorplan targets of the placed
+# slice. Each step writes its output to build/ci/STEP.log and prints one
+# line when it ends, or the end of its log when it fails. The other steps
+# go on (make -k), and ci fails at the end.
+
+# Core budget
+# The RTL runs of the two levels take CI_CORES_fdp_top and CI_CORES_fdp_slice
+# cores, and the layout steps take CI_LAYOUT_THREADS. Placement runs on that
+# many threads and every later layout step on one, in as many job slots, and
+# make has one more slot for each RTL run. CI_SPARE cores are kept free
+# because the sign-off command starts some short one-thread tools outside
+# its -j count.
+CI_CORES           ?= 15
+CI_SPARE           ?= 1
+CI_LAYOUT_THREADS  ?= $(shell expr $(CI_CORES) / 5)
+CI_CORES_fdp_top   ?= $(shell expr \( $(CI_CORES) - $(CI_SPARE) - $(CI_LAYOUT_THREADS) \) \* 3 / 5)
+CI_CORES_fdp_slice ?= $(shell expr $(CI_CORES) - $(CI_SPARE) - $(CI_LAYOUT_THREADS) - $(CI_CORES_fdp_top))
+CI_JOBS             = $(shell expr $(CI_LAYOUT_THREADS) + 2)
+
+CI_RTL_CHECKS = lock,design,bench,coverage,mutants
+CI_PLACED     = $(CURDIR)/build/fdp_slice/$(REV)/global.odb
+
+# Steps start in this order when a job slot is free. The top's RTL run and
+# the chain from the slice's synthesis to the top's early run are the
+# longest, so they start first.
+CI_STEPS = ci-rtl-fdp_top ci-top ci-rtl-fdp_slice ci-early-fdp_slice ci-flow ci-floorplan
+
+# One step: its name, then its command
+define ci_step
+@mkdir -p build/ci
+@start=$$(date +%s); status=0; \
+{ $(2); } > build/ci/$(1).log 2>&1 || status=$$?; \
+took=$$(( $$(date +%s) - start )); \
+if [ $$status -eq 0 ]; then \
+  echo "$(1): passed in $$took s, at $$(date +%T)"; \
+else \
+  echo "$(1): FAILED with status $$status in $$took s, at $$(date +%T); end of build/ci/$(1).log:"; \
+  tail -n 40 build/ci/$(1).log; exit 1; \
+fi
+endef
+
+# Sign-off's RTL checks
+ci-rtl-fdp_slice ci-rtl-fdp_top: ci-rtl-%:
+	$(call ci_step,rtl-$*,signoff run signoff/$*.toml --only $(CI_RTL_CHECKS) --out build/signoff/ci-$* -j $(CI_CORES_$*))
+
+# Slice through global placement
+ci-place:
+	$(call ci_step,place,$(MAKE) --no-print-directory global-fdp_slice THREADS=$(CI_LAYOUT_THREADS))
+
+# Constraints, macros and supplies of the placed slice
+ci-checks-func ci-checks-shift: ci-checks-%: ci-place
+	$(call ci_step,checks-$*,$(fdp_slice_RUN) MODE=$* DATABASE=$(CI_PLACED) openroad -threads 1 -no_splash -exit flow/checks.tcl)
+
+ci-flow: ci-checks-func ci-checks-shift
+
+# Slice views, top synthesis on them and the top's early sign-off
+# They share one job slot, so that the longest chain after placement never
+# waits for a slot between its steps.
+ci-top: ci-place
+	$(call ci_step,synth-fdp_top,$(MAKE) --no-print-directory synth-fdp_top views THREADS=1)
+	$(call ci_step,early-fdp_top,signoff run signoff/fdp_top.toml --early build/fdp_top/$(REV)/synth.v -j 1)
+
+# Early sign-off of the placed slice
+ci-early-fdp_slice: ci-place
+	$(call ci_step,early-fdp_slice,signoff run signoff/fdp_slice.toml --early $(CI_PLACED) -j 1)
+
+# Floorplan and scan targets
+ci-floorplan: ci-place
+	$(call ci_step,floorplan,$(fdp_slice_RUN) DATABASE=$(CI_PLACED) openroad -threads 1 -no_splash -exit scripts/check_floorplan.tcl)
+
+# Every step, then the verdict
+ci:
+	@echo "ci: $(CI_CORES) cores, $(CI_CORES_fdp_top) for the top's RTL checks, $(CI_CORES_fdp_slice) for the slice's, $(CI_LAYOUT_THREADS) for the layout, $(CI_SPARE) spare"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target $(CI_STEPS) || status=1; \
+	took=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then echo "ci: passed in $$took s"; else echo "ci: FAILED in $$took s"; fi; \
+	exit $$status
+
+.PHONY: ci-place ci-checks-func ci-checks-shift $(CI_STEPS)
 
 # ============================================================================
 # Own checks
