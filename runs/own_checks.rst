@@ -338,7 +338,16 @@ flow's extraction::
 The per-level skew check on the flow's extraction fails on the spread of
 the top's own 12,659 flops (198.4 ps) and on the worst hold paths (136.1
 ps, the packer's skid into spare registers), and passes on the worst setup
-paths (94.1 ps). Shift mode was not timed flat on run 31. The IR check's worst nodes are
+paths (94.1 ps). Shift mode was timed flat on run 31's database afterwards
+(``make flat-timing FLAT_MODES=shift``, on the same parasitics)::
+
+  shift SS  setup +617.1 ps in all, +2,665.5 ps across the slice boundary
+  shift SS  hold -85.4 ps in all (the packer's skid into spare registers), -5.9 ps across the boundary
+  shift FF  setup +800.0 ps in all; hold -78.9 ps in all (u_mem_arb/mreq_data[411] to its port), -4.8 ps across
+  shift     arrival spread 198.4 ps at SS and 185.9 ps at FF, as in func; 144 drivers without parasitics
+
+Shift setup passes at its 10 ns period, and shift fails flat where func
+does. The IR check's worst nodes are
 again beside the egress buffer, VDD in the row above it and VSS west of
 its western banks, with the standard cells at the default activity.
 

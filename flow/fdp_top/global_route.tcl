@@ -88,20 +88,6 @@ tee -file $report -append [list global_route -allow_congestion -congestion_itera
 # so the check stands in for repair.
 check_antennas -report_file $::env(BUILD)/reports/global_route_antennas.rpt
 
-# Hold on the global routes
-# Repair before routing sees placement parasitics only, and on the global
-# routes the egress buffer's address inputs missed hold by up to 59 ps, 584
-# endpoints in all (run 32). Hold is repaired again on the routes, and the
-# nets that the new buffers split are routed again incrementally.
-estimate_parasitics -global_routing
-global_route -start_incremental
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
-set_dont_use [get_lib_cells */HB*]
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_incremental.rpt
-global_connect
-
 write_db $::env(BUILD)/global_route.odb
 
 # Reports on global route parasitics
