@@ -109,6 +109,15 @@ place_fixed u_apb/u_master. \
   [expr {round(($centre_x - 15.0) * $units)}] $row_bottom \
   [expr {round(($centre_x + 15.0) * $units)}] [expr {$row_bottom + 20 * $units}]
 
+# APB slave in the west strip, beside its pins
+# The slave's registers that hold an access for the core fed the master in
+# the middle, and the placer drew them there, so that each APB input ran
+# from the west edge's southern half to the north corridor across S0, where
+# the slice leaves the top only M7 (run 33).
+place_fixed u_apb/u_slave. \
+  [expr {round(($core_left + 1.0) * $units)}] [expr {round(([lindex $apb_region 0] - 2.0) * $units)}] \
+  [expr {round(($west_strip - 1.0) * $units)}] [expr {round(([lindex $apb_region 1] + 2.0) * $units)}]
+
 # Core reset synchroniser at the middle of the centre region's height
 # Its last stage is the core reset register, and its gate copy closes
 # rx_ready and tx_valid on the north edge and mreq_valid and mrsp_ready on
