@@ -1,13 +1,12 @@
 # ----------------------------------------------------------------------------
 # clock_balance.tcl : delay early clock branches toward the late ones
 # ----------------------------------------------------------------------------
-# The tree builder balances the branches behind clock gates against the free
-# branches only coarsely: on the slice the registers behind gates arrived up
-# to 140 ps ahead of the free ones. Every branch whose registers all arrive
-# well ahead of the target gets one clock buffer in front of it a round,
-# taken as high in the tree as it can go, so that one buffer serves a whole
-# group of gates. Arrivals are taken at SS on placement parasitics with the
-# clock wires on M5, as the tree was built.
+# Behind each leaf the registers of a clock gate arrive one gate delay after
+# the free registers, and the tree builder leaves some lone sinks on nets
+# above the leaves. Every branch whose registers all arrive well ahead of the
+# target gets one clock buffer in front of it a round, taken as high in the
+# tree as it can go. Arrivals are taken at SS on placement parasitics with
+# the clock wires on M5, as the tree was built.
 
 set balance_cell      BUFx4f_ASAP7_75t_L
 set balance_step      20.0
@@ -108,6 +107,8 @@ while {$round < $balance_rounds} {
     $round [llength $all] [lindex $all 0] [lindex $all end] $target]
 
   # Highest branches with room for a buffer
+  # Registers that hang on a net beside branches, where the tree builder
+  # left a lone sink or a leaf also drives gates, share one buffer a net.
   set rooms [dict create]
   branch_room root $children $registers $arrivals $target rooms
   set chosen {}
@@ -115,11 +116,34 @@ while {$round < $balance_rounds} {
   while {[llength $pending]} {
     set node [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set name [lindex $node 0]
+    lassign $node name input
     if {[dict get $rooms $name] > $balance_step + $balance_tolerance} {
-      lappend chosen $node
-    } elseif {[dict exists $children $name]} {
-      lappend pending {*}[dict get $children $name]
+      set box [[$block findInst $name] getBBox]
+      lappend chosen [list [list $name/$input] [$box xMin] [$box yMin]]
+      continue
+    }
+    if {![dict exists $children $name]} {
+      continue
+    }
+    lappend pending {*}[dict get $children $name]
+    set loads {}
+    set xs {}
+    set ys {}
+    if {[dict exists $registers $name]} {
+      foreach register [dict get $registers $name] {
+        set inst [$block findInst $register]
+        if {$inst ne "NULL" && [dict exists $arrivals $register] &&
+            $target - [dict get $arrivals $register] > $balance_step + $balance_tolerance} {
+          set box [$inst getBBox]
+          lappend loads $register/CLK
+          lappend xs [$box xMin]
+          lappend ys [$box yMin]
+        }
+      }
+    }
+    if {[llength $loads]} {
+      lappend chosen [list $loads [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                                  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
     }
   }
   if {[llength $chosen] == 0} {
@@ -127,13 +151,15 @@ while {$round < $balance_rounds} {
   }
 
   # One buffer ahead of each chosen branch
-  foreach node $chosen {
-    lassign $node name input
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
+  foreach entry $chosen {
+    lassign $entry loads x y
+    set load_pins {}
+    foreach load $loads {
+      lappend load_pins [get_pins $load]
+    }
     insert_buffer -buffer_cell $balance_cell \
-      -load_pins [get_pins $name/$input] \
-      -location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]] \
+      -load_pins $load_pins \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
       -buffer_name clkbal_$inserted \
       -net_name clkbal_net_$inserted
     incr inserted

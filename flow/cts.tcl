@@ -14,9 +14,10 @@ set report $::env(BUILD)/reports/cts.txt
 file delete $report
 
 # SRAM clock pins off the tree
-# The tree builder would give the SRAMs a macro tree of their own, which
-# clocks them well ahead of the flops beside them. Their pins on the clock
-# port's net are taken off and hung on the register tree once it stands.
+# Clustered with the registers, an SRAM's clock pins could be reached across
+# its halo from a leaf among the flops. They are taken off the clock port's
+# net and hung on the register tree once it stands, each SRAM on a copy of
+# the nearest leaf buffer beside its pins.
 set clock_port_net [[$block findBTerm clk] getNet]
 set sram_clocks {}
 foreach iterm [$clock_port_net getITerms] {
@@ -28,60 +29,158 @@ foreach pin $sram_clocks {
   $pin disconnect
 }
 
+# Clock gates split at their registers
+# Each gate is split into copies of at most 16 registers within 20 um, and
+# every copy is placed at the centre of its registers, where it takes the
+# place of a leaf buffer. Whole, the large gates drove trees of their own
+# across up to 273 um, and the tree builder hung the gates on a tree apart
+# from the registers' and balanced the two with ten delay buffers, so that
+# paths between gated and free registers shared almost none of their 400 ps
+# of clock (run 12). The registers are taken off their gates while the tree
+# is built, so that each gate is a sink of the one register tree.
+set units      [$block getDbUnitsPerMicron]
+set group_size 16
+set group_span [expr {20 * $units}]
+set gate_cell  [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+
+proc pin_centres {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $xs $ys]
+}
+
+proc register_groups {pins size span} {
+  lassign [pin_centres $pins] xs ys
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $size && $dx + $dy <= $span} {
+    return [list $pins]
+  }
+  set order {}
+  foreach pin $pins x $xs y $ys {
+    lappend order [list [expr {$dx >= $dy ? $x : $y}] $pin]
+  }
+  set order [lsort -real -index 0 $order]
+  set half [expr {[llength $order] / 2}]
+  set lower {}
+  set upper {}
+  foreach item $order {
+    if {[llength $lower] < $half} {
+      lappend lower [lindex $item 1]
+    } else {
+      lappend upper [lindex $item 1]
+    }
+  }
+  return [concat [register_groups $lower $size $span] [register_groups $upper $size $span]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set gated_registers {}
+set gate_copies 0
+foreach gate $gates {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  set index 0
+  foreach group [register_groups $pins $group_size $group_span] {
+    if {$index == 0} {
+      set copy $gate
+      set net $gate_net
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+      set net [odb::dbNet_create $block "[$gate_net getName]_$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $net
+      incr gate_copies
+    }
+    $copy swapMaster $gate_cell
+    lassign [pin_centres $group] xs ys
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [[$copy getMaster] getWidth] / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin $group {
+      $pin disconnect
+    }
+    lappend gated_registers [list $net $group]
+    incr index
+  }
+}
+utl::report "[llength $gates] clock gates split into [expr {[llength $gates] + $gate_copies}] at their registers"
+
+# Scan enable of the gates
+# The gates leave the scan enable nets that placement buffered for their
+# first place, and in run 12 a gate at the far end of another group's net
+# saw 157 ps of slew. Their SE pins get a net of their own from the scan
+# enable port's buffer, which design repair buffers as a tree.
+set port_net [[$block findBTerm scan_en] getNet]
+set enable_net $port_net
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set enable_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+set core [$block getCoreArea]
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] gate_scan_enable]
+set gate_enable_net [odb::dbNet_create $block gate_scan_enable]
+[$enable_buffer findITerm A] connect $enable_net
+[$enable_buffer findITerm Y] connect $gate_enable_net
+$enable_buffer setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+$enable_buffer setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm SE]
+    $pin disconnect
+    $pin connect $gate_enable_net
+  }
+}
+
+# Legal placement of the gates
+# The tree builder keys its sinks by place, and loses a sink that shares
+# its place with another.
+detailed_placement
+
 # Tree
 # The platform estimates clock wires at 51 ohm/um, while the tree runs on
 # M5 at about 19. With two corners loaded the tree builder finds no layout
-# for its dummy loads (CTS-0118), so it balances without them.
+# for its dummy loads (CTS-0118), so it balances without them. Without
+# insertion delays it builds no separate tree for the gates.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load \
+  -no_insertion_delay
+
+# Registers back on their gates
+foreach entry $gated_registers {
+  lassign $entry net pins
+  foreach pin $pins {
+    $pin connect $net
+  }
+}
 
 # SRAMs on the register tree
 source $::env(FLOW_DIR)/sram_clocks.tcl
-
-# Leaf buffers at their registers
-# The trees behind the stage-2 and outcome gates come out as H-trees whose
-# leaf buffers stay at the branch points, up to 56 um from their registers,
-# and those leaves broke the 60 ps clock slew limit. A leaf buffer more than
-# 10 um from the centre of its registers is moved to that centre.
-set leaf_distance [expr {10 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set sink [$iterm getInst]
-    if {![string match SDF* [[$sink getMaster] getName]]} {
-      set xs {}
-      break
-    }
-    lappend xs [[$sink getBBox] xMin]
-    lappend ys [[$sink getBBox] yMin]
-  }
-  if {[llength $xs] == 0} {
-    continue
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set box [$inst getBBox]
-  if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > $leaf_distance} {
-    $inst setLocation $x $y
-    utl::report "[$inst getName] moved to its [llength $xs] registers"
-  }
-}
 
 # Legal placement of the tree buffers
 detailed_placement
@@ -115,13 +214,14 @@ unset_dont_use [get_lib_cells */ICGx*]
 repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 
 # Hold
-# The margin covers the a1 hold uncertainty, 5 ps above a0's, and the few ps
-# that the slice loses when it is timed flat in the top. The platform's list
-# bars the HB delay cells with every other *xp* cell. Hold repair takes them,
-# because with buffers alone it ran out at 12,315 (RSZ-0060): a BUFx2 gives a
-# few ps at FF, and each SRAM input needs about 50 ps.
+# The margin is that of section 8.10 of the specification, 12 ps, with a1's
+# further 5 ps of hold uncertainty, which costs no routing yet at this stage.
+# The platform's list bars the HB delay cells with every other *xp* cell.
+# Hold repair takes them, because with buffers alone it ran out at 12,315
+# (RSZ-0060): a BUFx2 gives a few ps at FF, and each SRAM input needs about
+# 50 ps.
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin 17 -max_buffer_percent 30 -verbose
 
 # Legal placement
 detailed_placement

@@ -18,19 +18,15 @@ file delete $report
 
 # Repair
 # Slew and capacitance of the nets that the clock tree stage's repair
-# loaded, then hold again, on placement parasitics. Design repair on global
-# route parasitics took over ten minutes without a first step, and the
-# incremental reroute after it would repeat the congestion rounds.
-# The routed slice of run 11 still had 329 slew misses at SS, most on
-# hold buffers driving long wires, and hold misses of 10 ps at FF. So slew
-# is repaired with a 20% margin before and after hold repair, and hold with
-# 20 ps. The HB delay cells are offered to hold repair alone. Design repair
+# loaded and of the gates' scan enable net, then hold again, on placement
+# parasitics. Slew is repaired with a 20% margin before and after hold
+# repair. The HB delay cells are offered to hold repair alone. Design repair
 # took them as wire buffers, four in a row on a counter gate's enable, and
 # setup at global route fell from -3.4 to -102.6 ps (run 12).
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30 -verbose
 set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
@@ -60,6 +56,23 @@ set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.16
 pin_access
 tee -file $report -append [list global_route -allow_congestion -congestion_iterations 10 \
   -congestion_report_file $::env(BUILD)/reports/congestion_route.rpt -verbose]
+
+# Repair on the global routes
+# Placement parasitics miss the detours of the global routes, on which 61
+# data pins of run 12 exceeded 90 ps at SS, and the enables of the split
+# clock gates lost up to 70 ps of setup against them. Slew, setup and hold
+# are repaired once more on the global routes, and only the nets that change
+# are routed again. Setup keeps 25 ps, because the extracted wires of run 12
+# cost its worst path 17 ps against the global routes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30 -verbose
+set_dont_use [get_lib_cells */HB*]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt
 
 # Antennas
 # The kit's technology LEF has no antenna rules and its libraries no diode,
