@@ -8,6 +8,19 @@ source $::env(FLOW_DIR)/corners.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Net names apart from instance names
+# OpenROAD lets a net share its name with an instance, as the gates' scan
+# enable buffer and its net do, but Verilog readers refuse the netlist
+# (Yosys: Cannot add cell, a signal with the same name). Such a net takes a
+# suffix.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    utl::report "net $name renamed ${name}_net"
+  }
+}
+
 # Fill
 # Plain fillers only, since decap cells placed after routing can break
 # spacing to the wires beside them. Each threshold flavour needs fillers of
