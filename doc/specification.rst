@@ -706,6 +706,69 @@ bus. A region of 200 um keeps the logic's own wiring out of the corridors
 over the slices. With the corridors of section 8.2 the outline is 5.0 to 1. A wider region lengthens the corridor runs to the far slices
 (section 8.8).
 
+8.10 Slice clock tree and hold margin
+-------------------------------------
+
+The slice's clock tree is one H-tree of BUFx12 buffers from the ``clk`` pin,
+built on M5 wire estimates, and its leaves drive the free registers and the
+clock gates alike. Each clock gate of the RTL is split into copies that drive
+at most 16 registers within 20 um, and each copy (an ICGx4) is placed at the
+centre of its registers, where it serves as their leaf buffer. The 569 gates
+of the RTL become 1,269. Each SRAM is clocked by a copy of the leaf buffer
+nearest its clock pins, placed beside the pins and driven from the same net as
+that leaf, so that the SRAM is clocked with the registers around it. Behind a
+leaf the gated registers arrive one gate delay after the free ones. A balance
+step therefore puts a BUFx4f in front of every branch, and of every group of
+registers that hangs beside branches, whose registers all arrive more than
+30 ps ahead of the 95th percentile of the register arrivals.
+
+The tree of the routed slice is summarized below, on the sign-off extraction
+of run 14.
+
+==============================================  ==========  ==========
+Figure                                          SS          FF
+==============================================  ==========  ==========
+Tree buffers (BUFx12)                           539
+Clock gates after the split (ICGx4)             1,269
+Balance buffers (BUFx4f)                        230
+Insertion delay, mean register clock arrival    258.8 ps    152.8 ps
+Register clock arrivals                         235.5 to    138.1 to
+                                                278.9 ps    166.3 ps
+Spread of the register clock arrivals           43.4 ps     28.2 ps
+==============================================  ==========  ==========
+
+The clock skew of 100 ps across the hierarchy (section 9) is shared between
+the levels. The slice takes 50 ps for the spread of its own registers, and the
+top the other 50 ps for its registers and the four slices' clock pins, each
+pin taken with the slice's insertion delay added (section 7.5). The slice's
+port registers are held to 50 ps of the mean register arrival at every corner
+as well, which is the sign-off's own limit.
+
+Hold is repaired in the flow at SS and FF together, with the derates of
+section 9 applied, on wire estimates. The hold margin covers what that timing
+does not see. Its terms are listed below.
+
+=========================================================  ==========
+Term                                                       Hold (ps)
+=========================================================  ==========
+Estimated against extracted clock arrivals, at FF          6
+Flat timing in the top against the slice alone             6
+Margin at global route                                     12
+Revision a1's further hold uncertainty (section 10)        5
+Margin at the clock tree stage                             17
+=========================================================  ==========
+
+The first term is the 90th percentile of the difference between the flow's
+estimated register clock arrivals and the extracted ones in run 12, 10.5 ps at
+SS, scaled to FF by the ratio of the insertion delays (242 against 405 ps).
+The derates act on the flow's own timing and need no term of their own. On the
+rebuilt tree the difference is at most 9.6 ps at SS and 5.7 ps at FF, within
+the first term. Flat timing of the top has found the slice's paths 4 to 6 ps
+worse than the slice alone. The a1 term is taken only at the clock tree
+stage, where a hold cell costs no rerouting, and the repair at global route
+keeps to the a0 margin. With these margins the hold buffers take 4.1% of the
+slice's cell area, against the limit of 8%.
+
 9. Timing budgets
 =================
 

@@ -25,6 +25,8 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 11b  ``fdp_slice``, clock balance        global rt.   -58.4       -0.49      +0.6    0         n/a     tree +399 buffers
 12   ``fdp_slice``, run 11 fixes         final        -62.5       -1.332     -4.3    0         0       76,463 cells, 62.8%
 13   ``fdp_slice``, routed repair        route        +0.1        0          n/a     n/a       2.9 M   stopped after one round
+14   ``fdp_slice``, split clock gates    final        +12.1       0          +7.4    0         0       66,953 cells, 58.0%
+14b  ``fdp_slice``, slew margin 25%      global rt.   +25.7       0          +11.9   0         n/a     not routed
 20   ``fdp_top``, centre region 200 um   placement    +15.7       0          n/a     122,079   n/a     116,198 cells, 51.6%
 21   ``fdp_top``, chains and tree        clock tree   -1,122.6    n/a        -1,104  n/a       n/a     4 chains, 12,759 flops
 22   ``fdp_top``, tree on slice views    clock tree   -60.2       -4.62      +7.7    n/a       n/a     3,598 hold buffers
@@ -47,6 +49,7 @@ Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``09_slice_route.rst``, ``10_slice_early_signoff.rst``,
 ``11_slice_first_route.rst`` (with 11b in its section 5),
 ``12_slice_second_route.rst``, ``13_slice_routed_repair.rst``,
+``14_slice_closure.rst`` (with 14b in its section 7),
 ``20_top_centre_region.rst``, ``21_top_chains_clock_tree.rst``,
 ``22_top_clock_tree.rst``, ``23_top_corridors.rst``,
 ``24_top_clock_tree_route.rst``, ``25_top_placement_density.rst``,
@@ -73,10 +76,11 @@ database; run 31's worst setup slack is one scan hop, and its worst
 functional path is -284.1 ps.
 
 From run 08 on, the clock is propagated and hold is the worst hold slack at
-FF; run 11's and run 12's are the sign-off command's on its own extraction, and its DRC
-count is the sign-off DRC's (the detailed router also ended with no marker);
-run 09's figures are on global-route parasitics, and its DRC count is the
-detailed router's open markers when it stopped at 70% of its first round. Run 06's
+FF; run 11's, run 12's and run 14's are the sign-off command's on its own
+extraction, and its DRC count is the sign-off DRC's (the detailed router also
+ended with no marker); run 09's and run 14b's figures are on global-route
+parasitics, and run 09's DRC count is the detailed router's open markers when
+it stopped at 70% of its first round. Run 06's
 cell count is after placement and repair, with the repeaters of the corridors;
 its synthesis gave 46,437 cells. Its overflow is that of the trial global route
 after ten rounds of rip-up, which an earlier placement (1a50c1d) had stopped
