@@ -148,7 +148,10 @@ under which nothing failed any more::
 
 The recorded figures were not kept, since the run is still open on slew.
 The rows that passed were removed from ``signoff/pending``, and the run was
-repeated on the same database with the list as it now stands (section 8).
+repeated on the same database with that list (35 minutes)::
+
+  SIGNOFF OPEN fdp_slice-a0 (not signed off): 26 passed; open: electrical, record
+
 The one miss is data slew on 47 pins at SS, 44 of them in the per-source
 counters::
 
