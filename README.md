@@ -16,34 +16,30 @@ SRAMs. The specification is in `doc/` (start with `doc/specification.rst` and
 
 The design is **not signed off**. The RTL, the testbench, the model checks,
 the constraints and the flow exist at full size, and the RTL is frozen (see
-below). Both levels are built to GDS from committed scripts: the slice in
-run 29 (commit 7212fde, rebuilt with the same figures in run 30), the top in
-run 31 (commit 22114db, whose flow scripts are those of this checkout). The
-slice's full sign-off run gives SIGNOFF OPEN: 24 checks pass, among them the
-RTL comparison, DRC, LVS, IR drop and the gate-level runs, and setup at SS,
-hold at FF, data slew and port skew stay open in `signoff/pending`.
+below). The slice was rebuilt to GDS in run 14 (commit c776f23, final
+stage of commit 1740f6d), and its full sign-off run gives SIGNOFF OPEN: 26
+checks pass, among them setup, hold, port skew, DRC, LVS, routing, power and
+IR drop, and only data slew on 47 pins (worst 98.4 ps against 90 ps) and
+the record that waits for it stay open. The top's last routed database is
+run 31's (commit 22114db, on run 29's slice), signed off in parts in runs 30
+and 31 and, for power and IR drop, again this stop on run 31's database
+(`signoff run --only power,ir`, 224.5 mW at the workload's activity, IR
+2.482% on VDD against 1.2%).
 
-Every check of the sign-off command has run on the top, in parts (`signoff
-run --only`): all of them on run 29's database (run 30), and the timing,
-DRC, LVS, comparison and gate-level checks again on run 31's. Lock, design,
-bench, coverage, mutants, goals, gate-level runs, size, equivalence, the RTL
-comparison, structure, crossings, placement, grid, macros, corners,
-parasitics, the constraints and the exceptions pass, and so does the DRC
-deck's comparison of the GDS with the database. On run 31, setup misses by
-435.6 ps at SS on one scan hop that functional mode times, and by 284.1 ps
-on the ingress and completion corridors; hold misses by 85.4 ps at SS and
-59.8 ps at FF in the packer; 25,693 pins miss the 90 ps slew limit at SS;
-port skew reaches 87.1 ps against 50 ps; the DRC deck finds 14,477 markers
-on a fifth of the die, where the one-round detailed route left its 103,986
-markers; LVS traces the top and finds no open net but 4,083 shorts, one
-of them joining VDD and VSS, on the route with its markers open. On run 29's database the routing check failed with
-96,422 router markers and 18,936 shorts (no open net). The power and IR
-checks stop before any figure, because the top's limits name SRAMs that
-only the slices place, a fault of the command that stands in
-`signoff/pending` as 'tool:', and the own check `make ir-fdp_top` stands
-in. Each miss stands in `signoff/pending`. The a1 ECO has not been
-started. Bench, coverage and mutant figures come from run 30's sign-off at
-commit 32e364e. `runs/runs.rst` lists every run with its record.
+The top's corridors now follow a bus plan (`doc/specification.rst`, section
+8.10, reviewed in `doc/design_review.rst`, section 4), which
+`flow/fdp_top/buses.tcl` places before global placement. Runs 32 to 34
+rebuilt the top with it and stopped at global route (runs 32 and 33 at
+commits 2fe0b4f and c9af6b1's scripts): setup on global route parasitics
+went from -367.2 ps in run 31 to -113.6 ps in run 32, with 17 failing
+slice-pin endpoints, 22% less wire, and 28,064 planned corridor buffers in
+place of 35,000 repair buffers. The worst paths are now inside the centre
+region, where the top's register clocks spread by up to 200 ps on the
+global routes. The top has not been routed in detail since the plan, and
+not rebuilt on run 14's slice. Each miss stands in `signoff/pending`. The
+a1 ECO stage is written and was tried on run 12's slice (see below).
+Bench, coverage and mutant figures come from run 30's sign-off at commit
+32e364e. `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
 
@@ -54,20 +50,20 @@ Targets against measured results:
 | One slice alone | stated | 766 requests, 281 read completions per 1,000 cycles | bench run `one_slice` |
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 30 sign-off at both levels |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 30 sign-off at both levels |
-| Core clock, slice | 1.0 GHz at SS with OCV | -62.5 ps, 61 endpoints, TNS -1.332 ns on extracted parasitics | run 12 (open) |
-| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps on one scan hop, -284.1 ps on the corridors, 6,067 endpoints, TNS -465.1 ns, after a one-round detailed route with 103,986 markers | run 31 sign-off (open) |
-| Hold at FF | met with 5 ps uncertainty | slice -4.3 ps on 5 paths into the data macros; top -59.8 ps at FF (451 endpoints) and -85.4 ps at SS, in the packer | runs 12, 31 (open) |
-| Skew 100 ps | across the hierarchy | slice alone 132.6 ps; across the hierarchy 198.4 ps at SS, 185.9 ps at FF | `skew-fdp_slice` on run 12, `flat-timing` on run 31 (open) |
-| Clock slew 60 ps at TT | met | slice 37.9 ps; top 223.5 ps at 5 of 12,759 clock pins | runs 12, 31 (top open) |
-| Max transition on data nets | 90 ps | slice 97 pins over at SS, worst 157.1 ps; top 25,693 pins over at SS, worst 397.4 ps | runs 12, 31 (open) |
-| Slice utilization | 54% | 52.9% placed (run 07 outline), 62.8% routed | runs 07, 12 |
-| SLVT share | at most 32% of cells per level | slice 11.0%, top 8.7% (routed) | runs 12, 31 |
-| Hold buffers | under 8% of cell area per level | slice 10.95%, top 3.67% (routed) | `check-cells` on runs 12 and 31 (slice open) |
-| Cells | about 22,000 a slice, 16,000 top | 50,285 a slice (synthesis), 76,463 routed; top 47,255 (synthesis, commit ab65a48), 109,218 routed; size bars 66,000 and 48,000 | runs 12, 31 |
-| Outline | strip about 5:1 | 1,141.9 by 227.6 um (5.0:1); slice 224.0 by 113.4 um | runs 23, 12 |
-| Static IR drop | 0.8% slice, 1.2% top | slice 0.62% VDD, 0.66% VSS; top 2.56% VDD, 3.43% VSS by the own check at default activity (estimate) | run 12; `ir-fdp_top` on run 31 (top open) |
-| DRC, LVS | clean | slice clean; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 12, 31 (top open) |
-| a1 ECO | within 2% of instances per level | not started | open |
+| Core clock, slice | 1.0 GHz at SS with OCV | +12.1 ps setup on extracted parasitics | run 14 sign-off (met) |
+| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); -113.6 ps and -166.1 ps at global route with the bus plan | runs 31, 32, 33 (open) |
+| Hold at FF | met with 5 ps uncertainty | slice +7.4 ps; top -59.8 ps at FF, -85.4 ps at SS (run 31), -47.2 ps at global route (run 33) | runs 14, 31, 33 (top open) |
+| Skew 100 ps | across the hierarchy | slice alone 43.4 ps; across the hierarchy 198.4 ps at SS, 185.9 ps at FF on runs 31 and 12 | `skew-fdp_slice` on run 14, `flat-timing` on run 31 (open) |
+| Clock slew 60 ps at TT | met | slice met; top 223.5 ps at 5 of 12,759 clock pins | runs 14, 31 (top open) |
+| Max transition on data nets | 90 ps | slice 47 pins over at SS, worst 98.4 ps; top 25,693 pins over at SS, worst 397.4 ps | runs 14, 31 (open) |
+| Slice utilization | 54% | 52.9% placed (run 07 outline), 58.3% routed | runs 07, 14 |
+| SLVT share | at most 32% of cells per level | slice 12.3%, top 8.7% (routed) | runs 14, 31 |
+| Hold buffers | under 8% of cell area per level | slice 4.17%, top 3.67% (routed) | `check-cells` on runs 14 and 31 |
+| Cells | about 50,000 a slice and 47,000 top after synthesis (size bars 100,000 and 94,000) | 50,285 a slice (synthesis), 66,953 routed; top 47,255 (synthesis), 109,218 routed (run 31), 100,313 at global route with the bus plan (run 33) | runs 14, 31, 33 |
+| Outline | die area at most 25,410 and 260,000 um2 | slice 224.0 by 113.4 um (25,401 um2); top 1,141.9 by 227.6 um (259,896 um2, 5.0:1) | runs 14, 31 |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.65% on the worst rail; top 2.482% VDD, 2.424% VSS at the slices' supply nodes, 1.24% at the top's own cells | run 14 sign-off; `signoff --only power,ir` on run 31 (top open) |
+| DRC, LVS | clean | slice clean; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 14, 31 (top open) |
+| a1 ECO | within 2% of instances per level | stage written, tried on run 12's slice; not run on the final databases | open |
 
 ## RTL freeze
 
@@ -80,54 +76,49 @@ where both buses of a side ran to a four-input OR at the centre (run 25).
 
 ## Closed and open
 
-Closed: the specification and interface, the design review table with both
-reviews, the two Murphi models (`make model`), the RTL of every unit, the
-self-checking bench (12 runs, passing, with coverage and mutants passing at
-both levels), the constraints of both levels in both modes, synthesis,
-floorplan, macro placement, power grid, scan and placement of both levels
-from committed scripts, and the top's register stages on its long paths (run
-06). The slice is built from RTL to GDS and its views by `make route`: scan
-chains by location, clock tree with its SRAMs on the register tree and hold
-repair, global and detailed route with no marker, fill, final database and
-GDS. Its full sign-off run (runs 12 and 30) passes the RTL comparison,
-equivalence, DRC, LVS, crossings, routing, the power grid, static IR drop,
-clock slew, the constraints, bench, coverage, mutants and the gate-level
-runs. The top is routed to GDS by `make top` (runs 29 and 31), and on it the
+Closed: the specification and interface, the design review table with its
+three reviews (the architecture, the corridors and the bus plan), the two
+Murphi models (`make model`), the RTL of every unit, the self-checking bench
+(12 runs, passing, with coverage and mutants passing at both levels), the
+constraints of both levels in both modes, synthesis, floorplan, macro
+placement, power grid, scan and placement of both levels from committed
+scripts, and the top's register stages on its long paths (run 06). The
+slice is built from RTL to GDS and its views by `make route`, with its clock
+gates split at their registers into one tree (run 14), and its sign-off run
+passes every check but data slew and the record: setup +12.1 ps at SS, hold
++7.4 ps at FF, port skew 23.4 ps, the register spread of 43.4 ps
+(`skew-fdp_slice`), hold buffers at 4.17% of the cell area, DRC, LVS,
+routing, the grid, power (44.1 mW) and IR drop (0.65%). The top is routed
+to GDS by `make top` (run 31, one round of detailed routing), and on it the
 sign-off command passes the gate-level runs, equivalence, the RTL
-comparison, structure, crossings, placement, the grid, the macros and the
-corners (run 30), and the DRC deck's comparison of the GDS with the
-database (run 31). Its cell mix is met (`check-cells-fdp_top`), and the
-scan shift simulation passes through all 20 chains of the routed top and
-slices (runs 30 and 31).
-The own four-state simulation passes on the RTL of commit 311a531
-(`runs/own_checks.rst`).
+comparison, structure, crossings, placement, the grid, the macros, the
+corners, power (224.5 mW at the workload's activity) and the DRC deck's
+comparison of the GDS with the database. Its cell mix is met, and the scan
+shift simulation passes through all 20 chains of the routed top and slices
+(runs 30 and 31). The own four-state simulation passes on the RTL of commit
+311a531 (`runs/own_checks.rst`). CI runs its steps side by side in 20.8
+minutes on 6 cores (commit d61a8e9).
 
-Open, at the slice (every item is a row of `signoff/pending`): setup at SS
-(-62.5 ps on the reset fan-out to the counters' clock-gate enables and on
-the completion buffer's select into `cpl_data`); hold at FF (-4.3 ps on five
-paths into the data macros); 97 data pins over 90 ps at SS; port skew of 80
-ps at ingress entry 0; clock skew of 132.6 ps; and hold buffers at 10.95% of
-the cell area, after hold repair with a 20 ps margin. At the top (run 31, with the routing check of run 30): the detailed
-route, cut after one round with 103,986 markers, most of them in the north
-corridor beside the centre, where the DRC deck finds its 14,477 markers on
-a fifth of the die and the routing check found 96,422 markers and 18,936
-shorts on run 29's route; LVS, with 4,083 shorts on run 31's route; the power and IR checks, which the
-command cannot run at this top, and the own IR check's 2.56% on VDD and 3.43% on VSS, an estimate at OpenSTA's default activity; setup at SS
-(-435.6 ps on one scan hop from S3's configuration stage to the APB master,
-and -284.1 ps on the ingress and completion corridors, whose repeaters were
-sized at placement); hold (-85.4 ps at SS and -59.8 ps at FF in the
-packer, whose spare registers' gated clock arrives 247 ps after its skid
-registers'); output setup at `mreq_valid` (-28.5 ps); 25,693 pins over the
-slew limit at SS; clock slew at five pins (223.5 ps); global route overflow
-on M3 (1,040); port skew (87.1 ps) and the register tree's arrival spread
-(198.4 ps at the top and across the hierarchy in run 31); placement
-regions that hold the centre units inside the centre region (design review
-R14 and R15; a first region diverged in global placement, run 23); and the
-a1 ECO. A repair of
-the whole top on global route parasitics was too slow to finish (run 30,
-section 5). The cell counts are about twice the plan's estimates, because
-the 512-bit buses are registered at every boundary (runs 01 and 06); the
-outline was enlarged to suit while keeping the strip near 5:1.
+Open, at the slice (rows of `signoff/pending`): 47 data pins over 90 ps at
+SS after detailed routing, 44 of them in the per-source counters, whose
+fix (a 25% slew margin on the global routes, run 14b) was not routed.
+
+Open at the top: the detailed route with the bus plan, which has not been
+run (runs 32 to 34 stopped at global route, with 253 overflows in run 33);
+setup inside the centre region, where the unpacker's lane registers are
+clocked up to 172 ps before their launching registers on the global routes
+(-166.1 ps in run 33); hold at the egress buffer's inputs (-47.2 ps at
+global route); the register spread of the top's tree (198.4 ps in run 31)
+and port skew (87.1 ps); data slew (25,693 pins over 90 ps on run 31's
+one-round route); static IR drop (2.482% against 1.2% at the slices' supply
+nodes, where the check draws each slice's power from the middle of its M6
+pin stripes, and 1.24% at the top's own cells west of the egress buffer);
+DRC, LVS and routing (run 31's one-round route: 14,477 deck markers, 4,083
+shorts, 103,986 router markers); the top rebuilt on run 14's slice; flat
+timing and skew across the hierarchy on the new levels; and the a1 ECO on
+the final databases. The cell counts are about twice the first estimates,
+because the 512-bit buses are registered at every boundary (runs 01 and
+06), and the locked size bars follow the corrected sizes.
 
 ## Tools
 
@@ -143,11 +134,11 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 |---|---|
 | `make ci` | The test command, run side by side: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan and scan target check |
 | `make place` | Both levels from RTL through placement, with cell counts, timing reports and pictures under `build/` |
-| `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (about 2.5 hours on eight threads in run 12, 86 minutes of it in detailed route) |
-| `make top` | `make route`, then the top through scan chains, clock tree, global and detailed route (one round), fill, final database and GDS on the routed slice's views (about 80 minutes on ten threads after placement in run 29) |
+| `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (its detailed route took 54 minutes on six threads in run 14) |
+| `make top` | `make route`, then the top with its corridor plan through scan chains, clock tree, global and detailed route (up to 30 rounds), fill, final database and GDS on the routed slice's views (global placement to global route took about 45 minutes on eight threads in run 33; the detailed route with the plan has not been timed) |
 | `make signoff` | `make top`, then the sign-off command on both levels and the own checks; fails at the end if any of them failed |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
-| `make own-checks` | The project's own checks on the final views: four-state reset simulation, SLVT and hold-buffer share, scan shift through every chain, clock skew and flat timing across the levels, and the top's power and IR drop (`make fourstate`, `check-cells`, `scan-shift`, `skew-LEVEL`, `flat-timing` and `ir-LEVEL` run one each) |
+| `make own-checks` | The project's own checks on the final views: four-state reset simulation, SLVT and hold-buffer share, scan shift through every chain, and clock skew and flat timing across the levels (`make fourstate`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the landing
 checks side by side as make jobs. Results go to `build/`, which is not part
