@@ -42,6 +42,7 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 31   ``fdp_top``, grid vias, scan hold   final        -435.6      -465.1     -59.8   1,040     14,477  109,218 cells, 47.5%
 32   ``fdp_top``, bus plan               global rt.   -113.6      -23.5      -59.0   877       n/a     100,326 cells
 33   ``fdp_top``, test pins north        global rt.   -166.1      -93.0      -47.2   253       n/a     100,313 cells
+34   ``fdp_top``, APB slave west         global rt.   -107.4      -47.8      -1.5    620       n/a     100,741 cells
 ===  ==================================  ===========  ==========  =========  ======  ========  ======  =======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
@@ -57,7 +58,7 @@ Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``24_top_clock_tree_route.rst``, ``25_top_placement_density.rst``,
 ``26_top_completion_merge.rst``, ``27_top_first_route.rst``,
 ``28_top_clock_branches.rst``, ``29_top_rebuild_route.rst``,
-``30_top_signoff.rst``, ``31_top_grid_vias.rst``, ``32_top_bus_plan.rst``, ``33_top_test_pins.rst``. Run 20's
+``30_top_signoff.rst``, ``31_top_grid_vias.rst``, ``32_top_bus_plan.rst``, ``33_top_test_pins.rst``, ``34_top_apb_slave.rst``. Run 20's
 overflow is that of a trial global route of five rounds with the clock nets
 left out, and run 21 stopped before timing repair, because the slice's views
 from global placement carry no clock tree latency. Run 23's overflow is that
@@ -72,7 +73,7 @@ at 1 GHz, and its overflow is that of its global route. Run 27's slack
 and hold are the sign-off command's, its DRC count the detailed router's
 markers after its single round. Run 29's are the flow's final report on
 its own extraction, with the router's markers after its single round.
-Runs 32 and 33 stopped at global route, and their figures are the flow's
+Runs 32 to 34 stopped at global route, and their figures are the flow's
 on global route parasitics.
 Run 30's are the sign-off command's on run 29's database, and its DRC count
 is the deck's on 529 of the top's 2,645 windows, as is run 31's on its own

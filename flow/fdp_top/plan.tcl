@@ -80,11 +80,14 @@ set pin_strip  8.0
 # west of the clock and egress east of it, so that no link wire runs along
 # the corridor over a slice. The memory ports do the same on the south edge,
 # requests west and responses east. APB, scan and test are on the west edge,
-# scan and test to the north, because the slices' scan pins lie on their
-# north edges. With the scan pins on the southern half, the scan wires of S0
-# and S1 crossed S0 from the north corridor to the south one, where the
-# slice leaves the top only M7, and the global route left 788 overflows on
-# M3 over S0 on four of them (run 32).
+# APB level with the north corridor and scan and test between it and the
+# middle of the edge. A wire whose ends lie in different corridors is
+# buffered by repair along the straight line between them, across a slice,
+# where the slice leaves the top only M7, and the global router gave such
+# wires M3 or M5 instead: the slices' scan wires to pins on the southern
+# half (788 overflows over S0, run 32), and the APB slave's wires to the
+# master in the north corridor once the slave stood with its pins on the
+# southern half (597 over S1, run 34).
 set pin_layers_vertical   {M3 M5}
 set pin_layers_horizontal {M4 M6}
 set third         [expr {$die_width / 3}]
@@ -94,5 +97,5 @@ set rx_region     [list $port_west [expr {$centre_x - 3.0}]]
 set tx_region     [list [expr {$centre_x + 3.0}] $port_east]
 set mreq_region   [list $port_west [expr {$centre_x - 1.0}]]
 set mrsp_region   [list [expr {$centre_x + 1.0}] $port_east]
-set apb_region    [list 4.0 [expr {$die_height / 2 - 2.0}]]
-set test_region   [list [expr {$die_height / 2 + 2.0}] [expr {$die_height - 4.0}]]
+set apb_region    [list [expr {$slice_y + $slice_height + 2.0}] [expr {$die_height - 4.0}]]
+set test_region   [list [expr {$die_height / 2}] [expr {$slice_y + $slice_height - 2.0}]]
