@@ -3,9 +3,16 @@
 # ----------------------------------------------------------------------------
 # Times are in ps and loads in fF, the units of the ASAP7 libraries.
 
+# Revision
+# FDP_REV selects the stepping's hold and slew guidance: a0 unless set, and
+# a1 for the ECO and its sign-off.
+set revision [expr {[info exists ::env(FDP_REV)] ? $::env(FDP_REV) : "a0"}]
+set hold_uncertainty [dict get {a0 5 a1 10} $revision]
+set data_transition  [dict get {a0 90 a1 70} $revision]
+
 # Clock margins
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
-set_clock_uncertainty -hold  5  [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  $hold_uncertainty [get_clocks {clk pclk}]
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -17,7 +24,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram7_64x256]
 
 # Transition limits
-set_max_transition 90 [current_design]
+set_max_transition $data_transition [current_design]
 set_max_transition -clock_path 60 [get_clocks {clk pclk}]
 
 # Boundary loads and drivers

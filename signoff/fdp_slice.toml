@@ -9,13 +9,17 @@ design = "designs/fdp_slice.json"
 rev = "a0"
 
 # Modes
+# FDP_REV gives the constraints the revision's hold uncertainty and transition
+# limit.
 [[mode]]
 name = "func"
 sdc = ["constraints/fdp_slice_func.sdc"]
+vars = { FDP_REV = "$rev" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fdp_slice_shift.sdc"]
+vars = { FDP_REV = "$rev" }
 
 # Port budgets
 # Every slice port is registered inside the slice and every top signal to or

@@ -9,13 +9,17 @@ design = "designs/fdp_top.json"
 rev = "a0"
 
 # Modes
+# FDP_REV gives the constraints the revision's hold uncertainty and transition
+# limit.
 [[mode]]
 name = "func"
 sdc = ["constraints/fdp_top_func.sdc"]
+vars = { FDP_REV = "$rev" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fdp_top_shift.sdc"]
+vars = { FDP_REV = "$rev" }
 
 # Port drivers, loads and shift-mode budgets
 # The specification gives the port delays in func. In shift every port keeps
