@@ -486,3 +486,118 @@ own-checks:
 	exit $$status
 
 .PHONY: own-checks
+
+# ============================================================================
+# Revision a1 ECO
+# ============================================================================
+# The ECO reads a0's final database of a level and writes a1's final
+# database, DEF, netlist, parasitics and GDS under build/LEVEL/a1. The top's
+# ECO times its slices by the a1 slice's views. FDP_REV=a1 gives the
+# constraints a1's hold uncertainty and transition limit.
+#
+# The a0 databases are prerequisites, so a clean checkout builds them
+# first. To take a0 as it stands in build/, name it old:
+#   make eco-fdp_slice -o build/fdp_slice/a0/final.odb
+
+ECO_BASE = a0
+ECO_REV  = a1
+
+# Free memory that the detailed route of the changed nets waits for
+ECO_ROUTE_GB = 24
+
+ECO_SLICE           = build/fdp_slice/$(ECO_REV)
+ECO_SLICE_VIEWS     = $(ECO_SLICE)/fdp_slice.lef $(ECO_SLICE)/fdp_slice_slow.lib $(ECO_SLICE)/fdp_slice_typ.lib $(ECO_SLICE)/fdp_slice_fast.lib
+
+ECO_LEFS_fdp_slice  = $(LEFS_fdp_slice)
+ECO_LEFS_fdp_top    = $(filter-out %/fdp_slice.lef,$(LEFS_fdp_top)) $(ECO_SLICE)/fdp_slice.lef
+ECO_GDS_fdp_slice   = $(GDS_fdp_slice)
+ECO_GDS_fdp_top     = $(GDS_fdp_slice) $(ECO_SLICE)/final.gds
+ECO_INPUTS_fdp_slice =
+ECO_INPUTS_fdp_top  = $(ECO_SLICE_VIEWS) $(ECO_SLICE)/final.gds
+
+define eco_rules
+$(1)_ECO_BUILD = build/$(1)/$(ECO_REV)
+$(1)_ECO_RUN   = env FLOW_DIR=$(CURDIR)/flow BUILD=$(CURDIR)/build/$(1)/$(ECO_REV) \
+                   BASE=$(CURDIR)/build/$(1)/$(ECO_BASE) LEVEL=$(1) FDP_REV=$(ECO_REV) \
+                   SDC=$(CURDIR)/constraints/$(1)_func.sdc SDC_FLOW=$(CURDIR)/constraints/$(1)_flow.sdc \
+                   TOP_LAYER=$(TOP_LAYER_$(1)) SLICE_VIEWS=$(CURDIR)/$(ECO_SLICE) \
+                   DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen
+
+$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco,flow/eco.tcl $(CORNERS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(ECO_BASE) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco_route,flow/eco_route.tcl flow/libraries.tcl,$(TOP_LAYER_$(1))))
+$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco_merge,flow/eco_merge.tcl flow/libraries.tcl,))
+$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/final,$(FINAL_$(1)) $(CORNERS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
+$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/gds,$(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(ECO_LEFS_$(1)) $(ECO_GDS_$(1))))
+
+# Repair and legal placement on a0's database, the changed nets routed in
+# a session of their own, their wires merged back, then fill and the final
+# database as in a0
+build/$(1)/$(ECO_REV)/eco_place.def build/$(1)/$(ECO_REV)/eco_cells.txt &: build/$(1)/$(ECO_BASE)/final.odb build/$(1)/$(ECO_BASE)/final.spef build/$(1)/$(ECO_REV)/stamps/eco $(ECO_INPUTS_$(1))
+	$$(call eco_stage,$(1),flow/eco.tcl,eco)
+
+build/$(1)/$(ECO_REV)/eco_route.def: build/$(1)/$(ECO_REV)/eco_place.def build/$(1)/$(ECO_REV)/eco_cells.txt build/$(1)/$(ECO_REV)/stamps/eco_route
+	@until [ $$$$(awk '/MemAvailable/ { print int($$$$2 / 1048576) }' /proc/meminfo) -ge $(ECO_ROUTE_GB) ]; do \
+	  echo "$(1): $(ECO_REV) eco_route waits for $(ECO_ROUTE_GB) GB"; sleep 300; done
+	$$(call eco_stage,$(1),flow/eco_route.tcl,eco_route)
+
+build/$(1)/$(ECO_REV)/route.odb: build/$(1)/$(ECO_REV)/eco_route.def build/$(1)/$(ECO_REV)/stamps/eco_merge
+	$$(call eco_stage,$(1),flow/eco_merge.tcl,eco_merge)
+
+build/$(1)/$(ECO_REV)/final.odb build/$(1)/$(ECO_REV)/final.def build/$(1)/$(ECO_REV)/final.v build/$(1)/$(ECO_REV)/final.spef &: build/$(1)/$(ECO_REV)/route.odb build/$(1)/$(ECO_REV)/stamps/final
+	$$(call eco_stage,$(1),$(FINAL_$(1)),final)
+
+build/$(1)/$(ECO_REV)/final.gds: build/$(1)/$(ECO_REV)/final.def build/$(1)/$(ECO_REV)/stamps/gds $(ECO_GDS_$(1))
+	@echo "$(1): a1 gds"
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$($(1)_ECO_BUILD)/klayout.lyt --lef-files $(ECO_LEFS_$(1)) --reference-dir $$($(1)_ECO_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$$($(1)_ECO_BUILD)/final.def -rd in_files="$(ECO_GDS_$(1))" -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=$$($(1)_ECO_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $$($(1)_ECO_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $$($(1)_ECO_BUILD)/logs/gds.log; rm -f $$@; exit 1; }
+
+eco-$(1): build/$(1)/$(ECO_REV)/final.gds
+
+.PHONY: eco-$(1)
+endef
+
+# One OpenROAD stage of the ECO: level, script, log name and further settings
+define eco_stage
+@mkdir -p $($(1)_ECO_BUILD)/logs $($(1)_ECO_BUILD)/reports
+@echo "$(1): $(ECO_REV) $(3)"
+@start=$$(date +%s); \
+$($(1)_ECO_RUN) $(4) openroad -threads $(THREADS) -no_splash -exit $(2) > $($(1)_ECO_BUILD)/logs/$(3).log 2>&1 \
+  || { tail -40 $($(1)_ECO_BUILD)/logs/$(3).log; exit 1; }; \
+echo "$(1): $(ECO_REV) $(3) took $$(( $$(date +%s) - start )) s"
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
+
+# a1 slice views for the top, from the slice's a1 database, one corner a
+# session as in a0
+$(eval $(call content_stamp,$(ECO_SLICE)/stamps/views,flow/views.tcl flow/libraries.tcl constraints/fdp_slice_func.sdc constraints/fdp_slice_common.sdc,final))
+
+$(ECO_SLICE)/fdp_slice.lef $(ECO_SLICE)/fdp_slice_slow.lib &: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef $(ECO_SLICE)/stamps/views
+	$(call eco_stage,fdp_slice,flow/views.tcl,views_slow,CORNER=SS VIEWS_FROM=final)
+
+$(ECO_SLICE)/fdp_slice_typ.lib: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef $(ECO_SLICE)/stamps/views
+	$(call eco_stage,fdp_slice,flow/views.tcl,views_typ,CORNER=TT VIEWS_FROM=final)
+
+$(ECO_SLICE)/fdp_slice_fast.lib: $(ECO_SLICE)/final.odb $(ECO_SLICE)/final.spef $(ECO_SLICE)/stamps/views
+	$(call eco_stage,fdp_slice,flow/views.tcl,views_fast,CORNER=FF VIEWS_FROM=final)
+
+eco-views: $(ECO_SLICE_VIEWS)
+
+.PHONY: eco-views
+
+# Registers, clock gates and macros of the a1 level where a0 placed them
+define flop_check_rules
+check-flops-$(1):
+	$$($(1)_ECO_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(ECO_REV)/final.odb) \
+	  START=$(CURDIR)/build/$(1)/$(ECO_BASE)/final.odb \
+	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/check_flops.tcl
+
+.PHONY: check-flops-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call flop_check_rules,$(level))))
