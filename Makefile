@@ -502,8 +502,10 @@ own-checks:
 ECO_BASE = a0
 ECO_REV  = a1
 
-# Free memory that the detailed route of the changed nets waits for
-ECO_ROUTE_GB = 24
+# Free memory that the detailed route of the changed nets waits for, and
+# the last round of that route
+ECO_ROUTE_GB     ?= 24
+ECO_ROUTE_ROUNDS ?= 20
 
 ECO_SLICE           = build/fdp_slice/$(ECO_REV)
 ECO_SLICE_VIEWS     = $(ECO_SLICE)/fdp_slice.lef $(ECO_SLICE)/fdp_slice_slow.lib $(ECO_SLICE)/fdp_slice_typ.lib $(ECO_SLICE)/fdp_slice_fast.lib
@@ -524,7 +526,7 @@ $(1)_ECO_RUN   = env FLOW_DIR=$(CURDIR)/flow BUILD=$(CURDIR)/build/$(1)/$(ECO_RE
                    DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen
 
 $(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco,flow/eco.tcl $(CORNERS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(ECO_BASE) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
-$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco_route,flow/eco_route.tcl flow/libraries.tcl,$(TOP_LAYER_$(1))))
+$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco_route,flow/eco_route.tcl flow/libraries.tcl,$(TOP_LAYER_$(1)) $(ECO_ROUTE_ROUNDS)))
 $(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco_merge,flow/eco_merge.tcl flow/libraries.tcl,))
 $(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/final,$(FINAL_$(1)) $(CORNERS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
 $(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/gds,$(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(ECO_LEFS_$(1)) $(ECO_GDS_$(1))))
@@ -538,7 +540,7 @@ build/$(1)/$(ECO_REV)/eco_place.def build/$(1)/$(ECO_REV)/eco_cells.txt &: build
 build/$(1)/$(ECO_REV)/eco_route.def: build/$(1)/$(ECO_REV)/eco_place.def build/$(1)/$(ECO_REV)/eco_cells.txt build/$(1)/$(ECO_REV)/stamps/eco_route
 	@until [ $$$$(awk '/MemAvailable/ { print int($$$$2 / 1048576) }' /proc/meminfo) -ge $(ECO_ROUTE_GB) ]; do \
 	  echo "$(1): $(ECO_REV) eco_route waits for $(ECO_ROUTE_GB) GB"; sleep 300; done
-	$$(call eco_stage,$(1),flow/eco_route.tcl,eco_route)
+	$$(call eco_stage,$(1),flow/eco_route.tcl,eco_route,ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS))
 
 build/$(1)/$(ECO_REV)/route.odb: build/$(1)/$(ECO_REV)/eco_route.def build/$(1)/$(ECO_REV)/stamps/eco_merge
 	$$(call eco_stage,$(1),flow/eco_merge.tcl,eco_merge)

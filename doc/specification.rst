@@ -750,20 +750,136 @@ Rule                                        a1
 ==========================================  ===================================
 Hold uncertainty                            10 ps
 Maximum transition, data nets               70 ps
-Instances added, resized or moved           at most 2% of each level's instances
+Maximum transition, clock nets              60 ps, as in a0
+Instances added, resized or moved           at most 2% of each level's a0 instances
 Clock tree                                  frozen
-Flops                                       not moved
-Setup                                       still met at all corners
+Flops, clock gates and macros               not moved or resized
+Setup                                       met at SS with OCV and 30 ps uncertainty
 ==========================================  ===================================
 
-The ECO is a script on the a0 database. The a0 RTL and scripts stay as they
-are, any RTL or test change is a patch that is applied to a copy, and a1 has a
-separate sign-off configuration with the same limits. At the planned 22,000
-cells a slice and 26,000 in the top, 2% allows about 440 changes in a slice and
-520 in the top. The measured cell counts replace these figures. To leave room,
-a0 spaces the long buses' repeaters for 70 ps at SS from the start, repairs
-hold with margin, and leaves spare cells and free sites along the corridors.
+The ECO is a script on the a0 database of each level. The a0 RTL and scripts
+stay as they are, so the a0 build is unchanged, and a1 needs no RTL or test
+change. Each level has an a1 sign-off configuration of its own with the same
+locked limits.
 
+10.1 Constraints
+----------------
+
+Both revisions read the same constraint files. The variable ``FDP_REV``
+selects the revision's figures, and a0 is taken when it is not set. The
+sign-off modes pass it from the configuration's revision, and the ECO stages
+set it to a1. The figures that differ are listed below.
+
+==========================================  ==========  ==========
+Constraint                                  a0          a1
+==========================================  ==========  ==========
+Hold uncertainty, ``clk`` and ``pclk``      5 ps        10 ps
+``set_max_transition`` on the design        90 ps       70 ps
+``set_max_transition -clock_path``          60 ps       60 ps
+==========================================  ==========  ==========
+
+The locked limits still give a0's bars of 5 ps and 90 ps, and an included
+configuration cannot override them. The a1 figures therefore bind through
+the constraints. The slack check times hold with their uncertainty, and the
+electrical check holds every pin to their transition limit.
+
+10.2 ECO stages
+---------------
+
+``make eco-LEVEL`` runs the stages below on ``build/LEVEL/a0`` and writes the
+a1 database, DEF, netlist, parasitics and GDS to ``build/LEVEL/a1``. The top's
+ECO times its slices by the a1 slice's views (``make eco-views``).
+
+===============  ==============================================================
+Stage            Work
+===============  ==============================================================
+Repair           The a0 database is read with its extracted parasitics. Clock nets and the buffers and inverters that drive them are marked dont_touch, and registers and clock gates are dont_use. Slew is repaired to 70 ps with no margin, setup by sizing and pin swaps with 5 ps of margin, and hold with the HB delay cells and 5 ps of margin above the 10 ps uncertainty. Global routing follows each change incrementally.
+Legal placement  Every unchanged cell is locked, the new and resized cells are legalised, and each cell gets its a0 status back.
+Route            The changed nets lose their wires. In a session read from DEF, every other net becomes special wiring with its a0 shapes, except nets with M1 or M2 metal over a changed cell, which are routed again too, so that no pin is left without an access point. The free nets are then globally and detailed routed.
+Merge            The routed nets and any new via replace their entries in the placed DEF, which becomes the routed database.
+Final            Fill, database, DEF, netlist, parasitics and report, as in a0, then the GDS.
+===============  ==============================================================
+
+The detailed router builds every tile of the level in its first round,
+whatever the number of nets it routes. On the slice it needed about 20 GB
+(run 40), and its stage waits for 24 GB of free memory.
+
+10.3 Sign-off of a1
+-------------------
+
+``signoff run signoff/LEVEL.toml -D rev=a1`` signs a level off at a1. Its
+``[frozen]`` table starts from the a0 final database and keeps the clock
+tree, the logic apart from sizes and buffers, the pins and the outline. A
+goal holds the changed cells to the 2% rule, as below, where the a0 count is
+the a1 count of placed cells less the added ones and plus any removed.
+
+::
+
+    eco_changed_pct = 100 * (cells_added + cells_resized + cells_moved) / a0 cells <= 2.0
+
+The command does not check that registers, clock gates and macros stay in
+place, so ``make check-flops-LEVEL`` compares them with the a0 database and
+fails on any that moved, changed cell or was added or removed.
+
+10.4 Slice results
+------------------
+
+The slice ECO of run 40 started from the routed slice of run 12, which has
+76,468 instances. Its changes are listed below.
+
+==========================================  ==========  ==================
+Change                                      Cells       Share of a0
+==========================================  ==========  ==================
+Buffers added for slew and capacitance      952         1.24%
+Hold buffers added                          183         0.24%
+Cells resized by the three repairs          220         0.29%
+Resized cells moved by legal placement      58          0.08%
+Total against the 2% rule                   1,413       1.85%
+==========================================  ==========  ==================
+
+The timing figures are compared below. The a0 column is the repair
+session's, on the a0 database and its extracted wires with the a1
+constraints. The a1 column is the sign-off command's (``--only
+timing,frozen,placement,goals``) on the a1 database of run 40, whose changed
+nets had one round of detailed routing and kept 23,583 router markers, so
+its figures rest on wires that are not yet clean.
+
+==========================================  ==============  ==============
+Figure                                      a0 (run 40)     a1 (run 40)
+==========================================  ==============  ==============
+Worst setup slack at SS                     -62.5 ps        -38.5 ps
+Setup endpoints failing at SS               51              36
+Worst hold slack at FF, 10 ps uncertainty   -9.3 ps         +3.9 ps
+Hold endpoints failing at FF                33              0
+Pins over 70 ps at SS                       3,033           1,031
+Of them, inputs of frozen clock buffers     150             148
+==========================================  ==============  ==============
+
+The frozen check passes: the clock tree, the logic apart from sizes and
+buffers, the pins and the outline are as in a0, and no register, clock gate
+or macro moved (``check-flops-fdp_slice``). The repair session itself ended
+at +5.1 ps of setup, +4.3 ps of hold and 213 pins over 70 ps, on the a0
+wires and estimates for the new nets, so about 820 of the slew misses and
+the setup miss come from the new routes.
+
+Of the 3,033 pins over 70 ps on the a0 database, about 150 are inputs of
+clock buffers behind the clock gates, on nets that the frozen tree keeps,
+and 335 of the 730 or so data nets are driven by scan flops, which are not
+resized, so each of those takes a buffer. The 2% rule left no room for a
+slew margin. A margin of 10% more than doubled the buffers (2,608 in 1,600
+nets) and left 121 failing setup endpoints for setup repair instead of 89.
+
+10.5 Open items of a1
+---------------------
+
+The slice's a1 database is not clean. Its changed nets had one round of
+detailed routing, which left 23,583 markers (5,462 shorts on M2 among
+them), because a complete route did not fit the time and memory of run 40.
+Setup misses by 38.5 ps at SS and 1,031 pins exceed 70 ps, 148 of them on
+the frozen clock nets, which the ECO cannot mend. The top's ECO has not been
+run, since it needs the a1 slice's views. The top's a0 database of run 31
+has 103,986 router markers from its one-round route, so until the top is
+routed clean its ECO figures can show only that the stages run.
 11. Estimates
 =============
 

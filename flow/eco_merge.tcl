@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # The routed nets of eco_route.def, with any via that the router made,
 # replace their unrouted entries in eco_place.def, and the merged DEF is
-# the routed database.
+# the routed database. The kept nets are listed there without wires, since
+# their wires are special, and keep their entries of eco_place.def.
 
 proc def_sections {path} {
   set vias [dict create]
@@ -79,7 +80,7 @@ while {[gets $input line] >= 0} {
     set section ""
   } elseif {$section eq "NETS"} {
     if {$name eq "" && [regexp {^\s*- (\S+)} $line -> name]} {
-      set swap [dict exists $routed_nets $name]
+      set swap [expr {[dict exists $routed_nets $name] && [string match "*+ ROUTED*" [dict get $routed_nets $name]]}]
     }
     if {!$swap} {
       puts $output $line

@@ -112,7 +112,7 @@ set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.16
 global_route -allow_congestion -verbose
 detailed_route \
-  -droute_end_iter      [dict get {fdp_slice 20 fdp_top 4} $level] \
+  -droute_end_iter      $::env(ECO_ROUTE_ROUNDS) \
   -output_drc           $::env(BUILD)/reports/eco_drc.rpt \
   -verbose              1
 check_antennas -report_file $::env(BUILD)/reports/eco_antennas.rpt
