@@ -4,8 +4,8 @@
 # A scratch session from the ECO's DEF. Every net that keeps its a0 wires
 # becomes a special net here, with its shapes as special wires, so that the
 # router sees it as fixed metal and routes only the nets without wires. The
-# database is read from DEF, since the conversion crashed on one read from
-# an .odb file.
+# session reads the DEF and not an .odb file, on which this conversion is
+# known to crash.
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_def $::env(BUILD)/eco_place.def
