@@ -857,7 +857,8 @@ Of them, inputs of frozen clock buffers     150             148
 
 The frozen check passes: the clock tree, the logic apart from sizes and
 buffers, the pins and the outline are as in a0, and no register, clock gate
-or macro moved (``check-flops-fdp_slice``). The repair session itself ended
+or macro moved (``check-flops-fdp_slice``). It counts the same changes as
+the repair session, and the 2% goal passes at 1.848%. The repair session itself ended
 at +5.1 ps of setup, +4.3 ps of hold and 213 pins over 70 ps, on the a0
 wires and estimates for the new nets, so about 820 of the slew misses and
 the setup miss come from the new routes.

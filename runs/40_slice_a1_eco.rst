@@ -102,6 +102,14 @@ Of them, inputs of frozen clock buffers     150             148
     fail slew/func/SS: 1031 pins over; worst clkbuf_leaf_26_u_in/g_entry[3].data_clk/A 0.1275 ns (at most 0.07)
     fail setup/func/SS: -0.038456 ns (at least 0), u_in/head_entry[0]$_SDFFE_PN0P_/QN to u_check/s2_released[5]$_DFF_P_/D; 36 of 26296 endpoints miss
 
+The goal passes: the frozen check counts 1,135 cells added, 220 resized,
+58 moved and none removed, 1.848% of the a0 instances, and 6,939 nets
+rerouted. Port skew stays open as in a0 (79.4 ps against 50 ps). The run
+ends in SIGNOFF FAIL for setup at SS and for two rows of the pending list,
+``fdp_slice:slack:hold/func/FF`` and ``hold/shift/FF``, under which nothing
+fails at a1, since those rows cover every variant of the slice. They were
+left for the a0 list's keeper to narrow to ``fdp_slice-a0``.
+
 The flow's own final report on its extraction gives +1.8 ps of setup and
 -42.5 ps of hold at the header macro's read address, where the sign-off
 run finds hold met, and the difference was not traced.
