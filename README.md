@@ -37,7 +37,15 @@ place of 35,000 repair buffers. The worst paths are now inside the centre
 region, where the top's register clocks spread by up to 200 ps on the
 global routes. The top has not been routed in detail since the plan, and
 not rebuilt on run 14's slice. Each miss stands in `signoff/pending`. The
-a1 ECO stage is written and was tried on run 12's slice (see below).
+a1 ECO stages (`make eco-fdp_slice`, `make eco-fdp_top`, `doc/specification.rst`
+section 10) are written and were tried on run 12's slice (run 40): 1,135
+cells added, 220 resized and 58 moved, 1.848% of the instances against 2%,
+hold met at FF with 10 ps of uncertainty, pins over 70 ps from 3,033 to
+1,031, and setup -38.5 ps after one round of routing of the changed nets
+with 23,583 router markers left; the top's ECO has not been run. The a1
+constraints are chosen by `FDP_REV` in the common SDCs, whose a0 values
+are unchanged, but whose new content makes `make` redo both levels from
+global placement once.
 Bench, coverage and mutant figures come from run 30's sign-off at commit
 32e364e. `runs/runs.rst` lists every run with its record.
 
@@ -63,7 +71,7 @@ Targets against measured results:
 | Outline | die area at most 25,410 and 260,000 um2 | slice 224.0 by 113.4 um (25,401 um2); top 1,141.9 by 227.6 um (259,896 um2, 5.0:1) | runs 14, 31 |
 | Static IR drop | 0.8% slice, 1.2% top | slice 0.65% on the worst rail; top 2.482% VDD, 2.424% VSS at the slices' supply nodes, 1.24% at the top's own cells | run 14 sign-off; `signoff --only power,ir` on run 31 (top open) |
 | DRC, LVS | clean | slice clean; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 14, 31 (top open) |
-| a1 ECO | within 2% of instances per level | stage written, tried on run 12's slice; not run on the final databases | open |
+| a1 ECO | within 2% of instances per level | slice 1.848% on run 12's slice (setup -38.5 ps and 23,583 router markers after one routing round); top not run | run 40 (open) |
 
 ## RTL freeze
 
