@@ -104,8 +104,8 @@ corners, power (224.5 mW at the workload's activity) and the DRC deck's
 comparison of the GDS with the database. Its cell mix is met, and the scan
 shift simulation passes through all 20 chains of the routed top and slices
 (runs 30 and 31). The own four-state simulation passes on the RTL of commit
-311a531 (`runs/own_checks.rst`). CI runs its steps side by side in 20.8
-minutes on 6 cores (commit d61a8e9).
+311a531 (`runs/own_checks.rst`). CI runs its steps side by side in 14.6
+minutes on 15 cores (commit bff30aa).
 
 Open, at the slice (rows of `signoff/pending`): 47 data pins over 90 ps at
 SS after detailed routing, 44 of them in the per-source counters, whose
@@ -173,8 +173,9 @@ clone of commit d61a8e9, with an empty home and build folder, on 6 cores
 (`taskset -c 0-5` with `CI_CORES=6 CI_SPARE=0`, so 3, 2 and 1 cores) while
 other place-and-route runs shared the machine. It lists each step's time
 and when it ended, counted from the start of the run. The whole run took
-1,247 s (20.8 minutes) and passed. The default split on 15 idle cores has
-not been timed.
+1,247 s (20.8 minutes) and passed. With the default split on 15 cores of
+an otherwise idle machine, a run from a fresh clone of commit bff30aa
+passed in 873 s (14.6 minutes).
 
 | Step | Contents | Cores | Time (s) | Ended (s) |
 |---|---|---|---|---|
