@@ -28,15 +28,17 @@ and 31 and, for power and IR drop, again this stop on run 31's database
 
 The top's corridors now follow a bus plan (`doc/specification.rst`, section
 8.10, reviewed in `doc/design_review.rst`, section 4), which
-`flow/fdp_top/buses.tcl` places before global placement. Runs 32 to 34
-rebuilt the top with it and stopped at global route (runs 32 and 33 at
-commits 2fe0b4f and c9af6b1's scripts): setup on global route parasitics
+`flow/fdp_top/buses.tcl` places before global placement. Runs 32 to 35
+rebuilt the top with it and stopped at global route (run 32 at commit
+2fe0b4f's scripts, run 35 at commit de71303 on run 14's slice): setup on global route parasitics
 went from -367.2 ps in run 31 to -113.6 ps in run 32, with 17 failing
 slice-pin endpoints, 22% less wire, and 28,064 planned corridor buffers in
 place of 35,000 repair buffers. The worst paths are now inside the centre
 region, where the top's register clocks spread by up to 200 ps on the
-global routes. The top has not been routed in detail since the plan, and
-not rebuilt on run 14's slice. Each miss stands in `signoff/pending`. The
+global routes (-148.2 ps in run 35), and wires that repair strings straight
+from one corridor to the other across a slice still overflow there (471 in
+run 35, on the south scan chain's input and one other wire). The top has not
+been routed in detail since the plan. Each miss stands in `signoff/pending`. The
 a1 ECO stages (`make eco-fdp_slice`, `make eco-fdp_top`, `doc/specification.rst`
 section 10) are written and were tried on run 12's slice (run 40): 1,135
 cells added, 220 resized and 58 moved, 1.848% of the instances against 2%,
@@ -112,7 +114,8 @@ SS after detailed routing, 44 of them in the per-source counters, whose
 fix (a 25% slew margin on the global routes, run 14b) was not routed.
 
 Open at the top: the detailed route with the bus plan, which has not been
-run (runs 32 to 34 stopped at global route, with 253 overflows in run 33);
+run (runs 32 to 35 stopped at global route, with 253 to 877 overflows, most
+on a few wires buffered across a slice);
 setup inside the centre region, where the unpacker's lane registers are
 clocked up to 172 ps before their launching registers on the global routes
 (-166.1 ps in run 33); hold at the egress buffer's inputs (-47.2 ps at
@@ -122,7 +125,7 @@ one-round route); static IR drop (2.482% against 1.2% at the slices' supply
 nodes, where the check draws each slice's power from the middle of its M6
 pin stripes, and 1.24% at the top's own cells west of the egress buffer);
 DRC, LVS and routing (run 31's one-round route: 14,477 deck markers, 4,083
-shorts, 103,986 router markers); the top rebuilt on run 14's slice; flat
+shorts, 103,986 router markers); flat
 timing and skew across the hierarchy on the new levels; and the a1 ECO on
 the final databases. The cell counts are about twice the first estimates,
 because the 512-bit buses are registered at every boundary (runs 01 and
