@@ -7,20 +7,29 @@ Whiting-FDP Integration Notes
 
 ``fdp_top`` is one fabric-attached memory device port. The appliance places
 eight of them, one for each x8 link, each between its link layer to the north
-and the memory fabric to the south. It is delivered in two revisions, a0 and
-a1, which have the same ports, outline and pins. The views delivered for each
-revision are listed below.
+and the memory fabric to the south. It is delivered in two revisions,
+a0 and a1, which have the same ports, outline, pins and clock tree (section
+9). ``make handoff`` writes the views below for each revision and level to
+``build/handoff/REVISION/LEVEL``, from the final database of that revision,
+with a manifest that names each file, its checksum, the database it came
+from and the commit.
 
 ==================  ===========================================================
 View                Content
 ==================  ===========================================================
-GDS                 ``fdp_top`` with the four slices and all macros
-LEF                 Abstract of ``fdp_top``
-Liberty             Timing views at the slow and fast corners
-Netlist             Verilog netlist of ``fdp_top`` and ``fdp_slice``
-SPEF                Parasitics of each level
-SDC                 Constraints of each mode (``func``, ``shift``)
+GDS                 The level with all its macros, and for ``fdp_top`` the four slices
+LEF                 Abstract with pins, obstructions and supply pins
+Liberty             Timing views at SS, TT and FF (``_slow``, ``_typ``, ``_fast``)
+Netlist             Verilog netlist of the level after the final stage
+SPEF                Extracted parasitics at SS, TT and FF
+SDC                 Constraints of each mode (``func``, ``shift``) as applied
+Timing reports      Worst paths, slew and skew per mode and corner
+Pin report          Pins by group, edge, layer and span
 ==================  ===========================================================
+
+Each Liberty view is written from a session with one corner loaded and that
+corner's parasitics, so the fast view holds the fast delays. The top's views
+and reports time the slices by the slice's views of the same revision.
 
 The ports, registers and rules at the ports are given in Whiting-FDP
 Interface, and the design in Whiting-FDP Specification.
@@ -150,16 +159,17 @@ must grow, and the outline follows the measured cells (Whiting-FDP
 Specification, section 11). It is now 1,141.9 by 227.6 um. Its pins are
 placed as follows.
 
-==========================================  ===================================
-Pins                                        Edge
-==========================================  ===================================
-``rx_``, ``tx_``                            north, x 483.9 to 675.9 um
-``clk``, ``rst_n``                          north, centre
-``mreq_``, ``mrsp_``                        south, x 483.9 to 675.9 um
-``apb_``, ``pclk``, ``presetn``, test pins  west
-==========================================  ===================================
+==========================================  ==========================  ==========
+Pins                                        Edge                        Layers
+==========================================  ==========================  ==========
+``rx_``, ``tx_``                            north, x 483.9 to 675.9 um  M3, M5
+``clk``, ``rst_n``                          north, centre               M5
+``mreq_``, ``mrsp_``                        south, x 483.9 to 675.9 um  M3, M5
+``apb_``, ``pclk``, ``presetn``, test pins  west                        M4, M6
+==========================================  ==========================  ==========
 
-The link and memory pins lie within the middle third of their edges.
+The link and memory pins lie within the middle third of their edges, and the
+pin report of the hand-off gives the span of each pin group.
 
 The link layer and the memory fabric abut the north and south edges, and
 neither gives up ground to the block. The block routes signals on M1 to M7 and
@@ -176,3 +186,25 @@ taken at 3 mW for each of the 12 ``fakeram7_64x256``, 2 mW for each of the
 4 ``fakeram_256x64`` and 1.5 mW for each of the 8 ``fakeregfile_64x64``, which
 is 56 mW in all. The power of the logic follows from the activity of the
 workload run.
+
+9. Revisions
+============
+
+Revision a1 is an ECO on the routed a0 databases of the slice and the top,
+made for the foundry's revised hold and slew rules. The clock tree, the
+registers, clock gates and macros, the pins and the outline are those of a0,
+so the abstracts and the port timing change only by the resized and added
+buffers. The differences that chip integration sees are listed below.
+
+==========================================  ==============  ==============
+Item                                        a0              a1
+==========================================  ==============  ==============
+Hold uncertainty in the constraints         5 ps            10 ps
+Maximum transition on data nets             90 ps           70 ps
+Maximum transition on clock nets            60 ps           60 ps
+Clock tree and register placement           as routed       as in a0
+Views                                       ``handoff/a0``  ``handoff/a1``
+==========================================  ==============  ==============
+
+The chip's own clock distribution to ``clk`` must be timed with the
+revision's hold uncertainty, since the block's margins assume it.
