@@ -17,13 +17,17 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_LAYER_fdp_slice     = M6
 TOP_LAYER_fdp_top       = M7
 PLACE_DENSITY_fdp_slice = 0.62
-PLACE_DENSITY_fdp_top   = 0.62
+PLACE_DENSITY_fdp_top   = 0.50
 
 # The slice's per-source counters overflowed global routing by 4,908 after a
 # timing-driven placement and by 23 after one that is routability-driven too.
 # Once the completion buses were merged at the inner slices, the top's
 # trial route overflowed 870 times at 0.62 and timing-driven alone, and 798
-# at 0.45 and routability-driven, which lost 90 ps of setup (run 26).
+# at 0.45 and routability-driven, which lost 90 ps of setup (run 26). In
+# run 37 the top's logic stood at the 0.62 target north of the egress
+# buffer's western banks, where half of its 92 overflows lay, while the
+# centre region holds it at about 30% on average, so the top's target is
+# 0.50 and its placement stays timing-driven alone.
 PLACE_MODE_fdp_slice    = -timing_driven -routability_driven
 PLACE_MODE_fdp_top      = -timing_driven
 

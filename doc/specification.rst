@@ -777,6 +777,12 @@ merges bit i of the outer slice's request or completion bus with the inner
 slice's bit stands on the outer wire's lane above the inner slice's pin, as
 an OR2x6. The repeater at the edge of the centre region, whose driver or
 loads are placed later, is a BUFx16f that repair may size and buffer around.
+The edge repeaters are spread over six columns 3 um apart, from 1.5 to
+16.5 um inside the edge, taken in turn. In one column they filled the
+corridor rows beside the edge, and the horizontal layers over them
+overflowed (run 37). Columns outside the edge drew the unpacker's logic
+after them into the corridor over S1 (run 38). The hop from the next column
+grows to at most 96.5 um, within the 100 um row of the table below.
 All these cells are placed by ``flow/fdp_top/buses.tcl`` before global
 placement, which finds the nets by their slice pins, and the wires between
 two of them are kept from further buffering. The script places 28,064

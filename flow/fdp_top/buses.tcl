@@ -189,6 +189,17 @@ proc place_at {inst x y reach} {
 
 set repeaters 0
 
+# Edge column spread
+# Every chain has a repeater at an edge of the centre region, and in one
+# column of BUFx16f these filled the corridor rows there and overflowed the
+# horizontal layers beside them (92 overflows, run 37). They stand in six
+# columns 3 um apart inside the centre region, which moves each along its
+# own wire. Columns outside the edge drew 890 cells of the unpacker after
+# them into the corridor over S1, whose wires overflowed M4 at the core
+# strap beside the edge (61 overflows, run 38).
+set edge_offsets {1.5 4.5 7.5 10.5 13.5 16.5}
+set edge_repeaters 0
+
 # A repeater at (x, y) that drives the given loads of a net, which keeps the
 # rest
 # A repeater at the edge of a chain, next to a driver or loads that are
@@ -196,8 +207,9 @@ set repeaters 0
 # as repair could make it, so that sizing never widens it into its
 # neighbours.
 set boundary [dict create]
+
 proc add_repeater {net loads x y {kind interior}} {
-  global block repeater entry_master tap_master repeaters boundary
+  global block repeater entry_master tap_master repeaters boundary west_edge east_edge edge_offsets edge_repeaters
   incr repeaters
   set master [dict get [list interior $repeater boundary $entry_master tap $tap_master] $kind]
   set inst [odb::dbInst_create $block $master "bus_repeater_$repeaters"]
@@ -211,6 +223,11 @@ proc add_repeater {net loads x y {kind interior}} {
   }
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $out
+  set inward [expr {abs($x - $west_edge) < 0.01 ? 1 : (abs($x - $east_edge) < 0.01 ? -1 : 0)}]
+  if {$inward != 0} {
+    set x [expr {$x + $inward * [lindex $edge_offsets [expr {$edge_repeaters % [llength $edge_offsets]}]]}]
+    incr edge_repeaters
+  }
   place_at $inst $x $y 6.0
   return $inst
 }

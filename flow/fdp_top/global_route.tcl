@@ -83,6 +83,25 @@ tee -file $report -append [list global_route -allow_congestion -congestion_itera
   -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $::env(BUILD)/reports/congestion_route.rpt -verbose]
 
+# Repair on the global routes
+# The router keeps no routes to estimate from while overflow remains
+# (EST-0005, run 37), so such a route is saved under its own name for
+# reading and the stage stops before the detailed route. Otherwise slew,
+# setup and hold are repaired once more on the global routes, with the
+# slice's margins, and only the nets that change are routed again.
+global_route -start_incremental
+if {[catch {estimate_parasitics -global_routing} message]} {
+  write_db $::env(BUILD)/global_route_overflow.odb
+  utl::error FDP 10 "global route left overflow, see reports/congestion_route.rpt: $message"
+}
+repair_design -slew_margin 25 -cap_margin 10
+repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+set_dont_use [get_lib_cells */HB*]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt
+
 # Antennas
 # The kit's technology LEF has no antenna rules and its libraries no diode,
 # so the check stands in for repair.
