@@ -564,6 +564,15 @@ counts hold only where a corridor carries the buses and their repeaters
 alone. Logic placed in a corridor takes most of M2 and part of M4 for its own
 wiring, and the corridor then overflows (section 8.9).
 
+Along the corridors over the slices, M2 is held back to 40% of its tracks in
+global routing, to leave it to the pin access of the repeaters. At the
+fullest point beside the west edge the core grid's M7 strap pair (x 477.2 to
+478.8 um) takes further tracks with its via stacks to the M2 rails, and
+there the horizontal layers overflowed in one column of gcells (47 to 132
+gcells, runs 38 and 39a). M2 therefore keeps its full capacity over the 12 um
+of each corridor next to the centre region, where a bus wire on it is at
+most 12 um long.
+
 At 48.9 um, with 43% of the tracks used by the buses, a trial global route
 of the placed top with a quarter of each layer held back still overflowed
 in the north corridor over the inner halves of S1 and S2, where the slices'
@@ -1120,63 +1129,57 @@ fails on any that moved, changed cell or was added or removed.
 10.4 Slice results
 ------------------
 
-The slice ECO of run 40 started from the routed slice of run 12, which has
-76,468 instances. Its changes are listed below.
+The slice ECO of run 41 started from the signed-off slice of run 15b, which
+has 68,325 instances. Its changes are listed below, as the repair session
+counted them.
 
 ==========================================  ==========  ==================
 Change                                      Cells       Share of a0
 ==========================================  ==========  ==================
-Buffers added for slew and capacitance      952         1.24%
-Hold buffers added                          183         0.24%
-Cells resized by the three repairs          220         0.29%
-Resized cells moved by legal placement      58          0.08%
-Total against the 2% rule                   1,413       1.85%
+Cells added for slew and hold               177         0.26%
+Cells resized                               13          0.02%
+Resized cells moved by legal placement      5           0.01%
+Total against the 2% rule                   190         0.28%
 ==========================================  ==========  ==================
 
-The timing figures are compared below. The a0 column is the repair
-session's, on the a0 database and its extracted wires with the a1
-constraints. The a1 column is the sign-off command's (``--only
-timing,frozen,placement,goals``) on the a1 database of run 40, whose changed
-nets had one round of detailed routing and kept 23,583 router markers, so
-its figures rest on wires that are not yet clean.
+Run 40 had taken the same stages on the slice of run 12, which left 3,033
+pins over 70 ps and needed 1,413 changes (1.85%). The slew margin of 25% on
+the global routes of run 15 left 547 pins over 70 ps on the a0 wires, and
+the repair brought them to 12 on estimates, with setup at +11.1 ps and hold
+at +5.7 ps with 10 ps of uncertainty.
 
-==========================================  ==============  ==============
-Figure                                      a0 (run 40)     a1 (run 40)
-==========================================  ==============  ==============
-Worst setup slack at SS                     -62.5 ps        -38.5 ps
-Setup endpoints failing at SS               51              36
-Worst hold slack at FF, 10 ps uncertainty   -9.3 ps         +3.9 ps
-Hold endpoints failing at FF                33              0
-Pins over 70 ps at SS                       3,033           1,031
-Of them, inputs of frozen clock buffers     150             148
-==========================================  ==============  ==============
+The route of the 346 changed nets took 20 rounds and 8,073 s on four
+threads and left 7 markers. The sign-off command on the a1 database passes
+the frozen check (0.285% changed), hold (+2.7 ps at FF with 10 ps of
+uncertainty), power (44.1 mW), IR drop (0.65%), the benches and
+equivalence, and fails as listed below.
 
-The frozen check passes: the clock tree, the logic apart from sizes and
-buffers, the pins and the outline are as in a0, and no register, clock gate
-or macro moved (``check-flops-fdp_slice``). It counts the same changes as
-the repair session, and the 2% goal passes at 1.848%. The repair session itself ended
-at +5.1 ps of setup, +4.3 ps of hold and 213 pins over 70 ps, on the a0
-wires and estimates for the new nets, so about 820 of the slew misses and
-the setup miss come from the new routes.
+==========================================  ==========================================
+Check                                       a1 (run 41)
+==========================================  ==========================================
+Supply pins                                 663,608 filler pins on no rail
+Routing                                     about 800 corner spacing and end-of-line markers
+DRC                                         188 spacing markers among the counters
+LVS                                         3 shorts
+Data pins over 70 ps                        381 at SS, 60 at TT, 47 at FF, worst 122.8 ps
+Setup at SS                                 -18.7 ps, 3 endpoints
+==========================================  ==========================================
 
-Of the 3,033 pins over 70 ps on the a0 database, about 150 are inputs of
-clock buffers behind the clock gates, on nets that the frozen tree keeps,
-and 335 of the 730 or so data nets are driven by scan flops, which are not
-resized, so each of those takes a buffer. The 2% rule left no room for a
-slew margin. A margin of 10% more than doubled the buffers (2,608 in 1,600
-nets) and left 121 failing setup endpoints for setup repair instead of 89.
+The fillers had no rail because a database read from DEF has no global
+connection rules, and the merge stage now sets them. The markers lie
+between new wires and kept ones, which the route session holds as special
+wiring. Of the slew misses, 73 are on nets of added cells whose detailed
+routes are longer than their global routes, and 280 on a0 drivers.
 
 10.5 Open items of a1
 ---------------------
 
-The slice's a1 database is not clean. Its changed nets had one round of
-detailed routing, which left 23,583 markers (5,462 shorts on M2 among
-them), because a complete route did not fit the time and memory of run 40.
-Setup misses by 38.5 ps at SS and 1,031 pins exceed 70 ps, 148 of them on
-the frozen clock nets, which the ECO cannot mend. The top's ECO has not been
-run, since it needs the a1 slice's views. The top's a0 database of run 31
-has 103,986 router markers from its one-round route, so until the top is
-routed clean its ECO figures can show only that the stages run.
+Neither level is signed off at a1. The slice's changed nets must be routed
+with the kept nets as regular wiring, so that the router checks its new
+wires against them, and slew must be repaired again on the extracted a1
+wires before that route. The top's ECO has not been run, since the top has
+no routed a0 database yet.
+
 11. Estimates
 =============
 

@@ -104,4 +104,12 @@ puts "Merged $replaced nets and [llength $new_vias] new vias"
 source $::env(FLOW_DIR)/libraries.tcl
 read_def $::env(BUILD)/eco_merged.def
 check_placement -verbose
+
+# Supplies
+# A database read from DEF has no global connection rules, so the final
+# stage's fillers were left off both rails (663,608 pins, run 41). The
+# rules of the power grid stage are set again here.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
 write_db $::env(BUILD)/route.odb

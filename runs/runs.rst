@@ -47,8 +47,9 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 35   ``fdp_top``, on slice 14, pins      global rt.   -148.2      -89.6      -16.8   471       n/a     n/a
 36   ``fdp_top``, gates split, pins S    global rt.   -142.5      -43.1      -23.0   92        n/a     n/a
 37   ``fdp_top``, on slice 15            global rt.   n/a         n/a        n/a     92        n/a     stopped at route repair
+38   ``fdp_top``, density 0.50, edges    global rt.   n/a         n/a        n/a     61        n/a     tree +4.4 ps, hold +7.8 ps
 40   ``fdp_slice`` a1 ECO on run 12      route        -38.5      n/a        +3.9    n/a       23,583  1.848% changed
-41   ``fdp_slice`` a1 ECO on run 15b     route        +11.1       n/a        +5.7    n/a       3,017   0.28% changed
+41   ``fdp_slice`` a1 ECO on run 15b     sign-off     -18.7       -0.027     +2.7    n/a       188     0.285% changed
 ===  ==================================  ===========  ==========  =========  ======  ========  ======  =======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,

@@ -57,16 +57,22 @@ set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.16
 # and M7 (Whiting-FDP Specification, section 8.10). The router has no layer
 # range for a net of its own, so M2 is kept for the repeaters' pin access in
 # the corridors over the slices, where it offers a bus wire little room.
+# Every wire of a side's corridor passes its edge of the centre region, and
+# there the horizontal layers overflowed beside the core strap pair at x
+# 477.2 um (132 of 155 overflows, run 39a). M2 keeps its full capacity over
+# the 12 um of each corridor next to the edge, where a bus wire on it is
+# short.
 source $::env(FLOW_DIR)/fdp_top/plan.tcl
 set west_edge [expr {$slice_x1 + $slice_width}]
 set east_edge $slice_x2
 set north_low [expr {$slice_y + $slice_height + $slice_halo}]
 set south_high [expr {$slice_y - $slice_halo}]
+set edge_strip 12.0
 foreach region [list \
-  [list $core_left $north_low $west_edge $core_top] \
-  [list $east_edge $north_low $core_right $core_top] \
-  [list $core_left $core_bottom $west_edge $south_high] \
-  [list $east_edge $core_bottom $core_right $south_high] \
+  [list $core_left $north_low [expr {$west_edge - $edge_strip}] $core_top] \
+  [list [expr {$east_edge + $edge_strip}] $north_low $core_right $core_top] \
+  [list $core_left $core_bottom [expr {$west_edge - $edge_strip}] $south_high] \
+  [list [expr {$east_edge + $edge_strip}] $core_bottom $core_right $south_high] \
 ] {
   set_global_routing_region_adjustment $region -layer M2 -adjustment 0.6
 }
@@ -79,7 +85,9 @@ pin_access
 # the resistance of each layer in its cost for the worst 30% of the nets,
 # setup on global route parasitics went from -437.8 to -280.8 ps and hold
 # from -100.1 to -45.9 ps (run 26).
-tee -file $report -append [list global_route -allow_congestion -congestion_iterations 10 \
+# With the edge strips, ten rounds of the router left two gcells north of
+# the western banks one track over (run 39c), so the top takes 30 rounds.
+tee -file $report -append [list global_route -allow_congestion -congestion_iterations 30 \
   -resistance_aware -critical_nets_percentage 30 \
   -congestion_report_file $::env(BUILD)/reports/congestion_route.rpt -verbose]
 

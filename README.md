@@ -14,55 +14,39 @@ SRAMs. The specification is in `doc/` (start with `doc/specification.rst` and
 
 ## Status
 
-The design is **not signed off** as a whole. The slice `fdp_slice` is
-signed off at revision a0: run 15b, rebuilt from RTL on the scripts of
-commit 52e860f with the final stage of commit 4d7d75a, gives SIGNOFF PASS
-(28 checks pass, with setup +11.1 ps at SS, hold +7.8 ps at FF, no data pin
-over 90 ps, IR drop 0.62%, DRC, LVS and routing clean), its own checks
-pass, and its figures are recorded in `runs/signoff.csv`. The top is not
-signed off. The top's last routed database is
-run 31's (commit 22114db, on run 29's slice), signed off in parts in runs 30
-and 31 and, for power and IR drop, again this stop on run 31's database
-(`signoff run --only power,ir`, 224.5 mW at the workload's activity, IR
-2.482% on VDD against 1.2%).
+The design is **not signed off** as a whole. The figures below come from the
+runs named with them, at the commits given in their records.
 
-The top's corridors now follow a bus plan (`doc/specification.rst`, section
-8.10, reviewed in `doc/design_review.rst`, section 4), which
-`flow/fdp_top/buses.tcl` places before global placement. Runs 32 to 35
-rebuilt the top with it and stopped at global route (run 32 at commit
-2fe0b4f's scripts, run 35 at commit de71303 on run 14's slice): setup on global route parasitics
-went from -367.2 ps in run 31 to -113.6 ps in run 32, with 17 failing
-slice-pin endpoints, 22% less wire, and 28,064 planned corridor buffers in
-place of 35,000 repair buffers. The worst paths are now inside the centre
-region, where the top's register clocks spread by up to 200 ps on the
-global routes (-148.2 ps in run 35), and wires that repair strings straight
-from one corridor to the other across a slice still overflow there (471 in
-run 35, on the south scan chain's input and one other wire). The top has not
-been routed in detail since the plan. Runs 36 and 37 (on the scripts of commit
-a908ffc) split the top's clock gates at their registers as the slice does,
-which took setup after the tree to -0.5 ps and the overflow to 92, all of it
-in the centre region beside the egress buffer's western banks; run 37 had
-no figures at global route, because a repair on the global routes cannot
-run while overflow remains. The top's grid now lays M7 and M8 over each
-slice from the slice's own outline (commit e24c541), which brought the
-drop at the slices from 2.48% to 0.94% on a re-gridded copy of run 37's
-placed top with estimated wires. Each miss stands in `signoff/pending`. The
-a1 ECO stages (`make eco-fdp_slice`, `make eco-fdp_top`, `doc/specification.rst`
-section 10) are written and were tried on run 12's slice (run 40): 1,135
-cells added, 220 resized and 58 moved, 1.848% of the instances against 2%,
-hold met at FF with 10 ps of uncertainty, pins over 70 ps from 3,033 to
-1,031, and setup -38.5 ps after one round of routing of the changed nets
-with 23,583 router markers left. On run 15b's slice (run 41) the ECO
-changed 190 of 68,325 instances (0.28%) and left 12 pins over 70 ps on
-estimates, and its route of the changed nets had not ended when these
-figures were taken; the top's ECO has not been run. The a1
-constraints are chosen by `FDP_REV` in the common SDCs, whose a0 values
-are unchanged, but whose new content makes `make` redo both levels from
-global placement once.
+- `fdp_slice` a0 is signed off. Run 15b, rebuilt from RTL on the scripts of
+  commit 52e860f with the final stage of commit 4d7d75a, gives SIGNOFF PASS
+  (28 checks, setup +11.1 ps at SS, hold +7.8 ps at FF, no data pin over
+  90 ps, IR drop 0.62%, DRC, LVS and routing clean), its own checks pass,
+  and its figures are in `runs/signoff.csv`. Its hand-off views and timing
+  reports (`make handoff-a0-fdp_slice`) were built from that database.
+- `fdp_slice` a1 is not signed off. The ECO of run 41 changed 190 of the
+  68,325 instances (0.285%, the frozen check's figure), and on its database
+  the sign-off command passes the frozen check, hold (+2.7 ps at FF with
+  10 ps of uncertainty), power and IR drop (0.65%), but fails the supply
+  pins of the fillers, about 800 routing markers and 188 DRC markers
+  between new and kept wires, 3 LVS shorts, 381 pins over 70 ps and setup
+  (-18.7 ps). The causes and the next steps are in
+  `runs/41_slice_a1_eco.rst`.
+- `fdp_top` is not signed off and has not been routed in detail since its
+  bus plan. Its last routed database is run 31's (commit 22114db), whose
+  misses stand in `signoff/pending`. Runs 38 and 39 (commit 5d526e6 and
+  later) removed the overflow of its global route in the centre region and
+  beside the west edge, from 92 in run 37 to 1 in run 39d, with the edge
+  repeaters inside the centre region, a lower placement density and M2 at
+  full capacity next to the edges of the centre region. Setup after the
+  clock tree is +2.0 to +6.0 ps. Its top grid lays M7 and M8 over each
+  slice from the slice's own outline (commit e24c541), which gave 0.94% at
+  the slices on a re-gridded placed top with estimated wires, not yet on a
+  routed top. The top's a1 ECO has not been run.
+
 Bench, coverage and mutant figures come from run 30's sign-off at commit
-32e364e, and the slice's from run 15b's sign-off at commit 4d7d75a, which
-also passes. CI passed from a fresh clone of commit 535070f in 2,206 s on
-6 cores beside other runs. `runs/runs.rst` lists every run with its record.
+32e364e and from the slice's sign-offs of runs 15b and 41. CI passed from a
+fresh clone of commit 535070f in 2,206 s on 6 cores beside other runs.
+`runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
 
@@ -74,7 +58,7 @@ Targets against measured results:
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 30 sign-off at both levels |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 30 sign-off at both levels |
 | Core clock, slice | 1.0 GHz at SS with OCV | +11.1 ps setup on extracted parasitics | run 15b sign-off (met) |
-| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); -113.6 ps and -166.1 ps at global route with the bus plan | runs 31, 32, 33 (open) |
+| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); +2.0 to +6.0 ps after the clock tree with the bus plan, global route overflow from 92 to 1 | runs 31, 38, 39 (open) |
 | Hold at FF | met with 5 ps uncertainty | slice +7.8 ps; top -59.8 ps at FF, -85.4 ps at SS (run 31), -47.2 ps at global route (run 33) | runs 15b, 31, 33 (top open) |
 | Skew 100 ps | across the hierarchy | slice alone 44.2 ps; across the hierarchy 198.4 ps at SS, 185.9 ps at FF on runs 31 and 12 | `skew-fdp_slice` on run 15b, `flat-timing` on run 31 (open) |
 | Clock slew 60 ps at TT | met | slice met (38.3 ps); top 223.5 ps at 5 of 12,759 clock pins | runs 15b, 31 (top open) |
@@ -86,7 +70,7 @@ Targets against measured results:
 | Outline | die area at most 25,410 and 260,000 um2 | slice 224.0 by 113.4 um (25,401 um2); top 1,141.9 by 227.6 um (259,896 um2, 5.0:1) | runs 14, 31 |
 | Static IR drop | 0.8% slice, 1.2% top | slice 0.62% on the worst rail; top 2.482% VDD, 2.424% VSS at the slices' supply nodes, 1.24% at the top's own cells | run 15b sign-off; `signoff --only power,ir` on run 31 (top open) |
 | DRC, LVS | clean | slice clean; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 15b, 31 (top open) |
-| a1 ECO | within 2% of instances per level | slice 0.28% on run 15b's slice (177 added, 13 resized, pins over 70 ps from 547 to 12 and hold +5.7 ps on estimates; its route had not ended); 1.848% on run 12's slice in run 40; top not run | runs 40, 41 (open) |
+| a1 ECO | within 2% of instances per level, then sign-off at a1 | slice 0.285% (177 added, 13 resized, 5 moved), hold +2.7 ps at 10 ps uncertainty, but setup -18.7 ps, 381 pins over 70 ps, 188 DRC and about 800 routing markers and 3 shorts after the route of its changed nets; top not run | run 41 sign-off at a1 (open) |
 
 ## RTL freeze
 
@@ -124,26 +108,19 @@ shift simulation passes through all 20 chains of the routed top and slices
 311a531 (`runs/own_checks.rst`). CI runs its steps side by side in 14.6
 minutes on 15 cores (commit bff30aa).
 
-Nothing is open at the slice for a0.
+Nothing is open at the slice for a0. At a1 the slice's ECO must route its
+changed nets with the kept nets as regular wiring and repair slew again on
+the extracted a1 wires (run 41).
 
 Open at the top: the detailed route with the bus plan, which has not been
-run (runs 32 to 37 stopped at global route, with 92 to 877 overflows, in
-runs 36 and 37 all in the centre region beside the egress buffer's western
-banks);
-setup inside the centre region, where the unpacker's lane registers are
-clocked up to 172 ps before their launching registers on the global routes
-(-166.1 ps in run 33); hold at the egress buffer's inputs (-47.2 ps at
-global route); the register spread of the top's tree (198.4 ps in run 31)
-and port skew (87.1 ps); data slew (25,693 pins over 90 ps on run 31's
-one-round route); static IR drop (2.482% against 1.2% at the slices' supply
-nodes, where the check draws each slice's power from the middle of its M6
-pin stripes, and 1.24% at the top's own cells west of the egress buffer);
-DRC, LVS and routing (run 31's one-round route: 14,477 deck markers, 4,083
-shorts, 103,986 router markers); flat
-timing and skew across the hierarchy on the new levels; and the a1 ECO on
-the final databases. The cell counts are about twice the first estimates,
-because the 512-bit buses are registered at every boundary (runs 01 and
-06), and the locked size bars follow the corrected sizes.
+run (runs 32 to 39 stopped at global route; run 39d left one overflow);
+every top row of `signoff/pending`, which still gives run 31's figures for
+setup, hold, port skew, clock and data slew, IR drop, DRC, LVS and routing;
+flat timing and skew across the hierarchy on the new levels; the a1 ECO;
+and the hand-off views of the top and of a1. The cell counts are about
+twice the first estimates, because the 512-bit buses are registered at
+every boundary (runs 01 and 06), and the locked size bars follow the
+corrected sizes.
 
 ## Tools
 
@@ -162,7 +139,7 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 | `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (its detailed route took 54 minutes on six threads in run 14, 97 minutes on eight beside other runs in run 15) |
 | `make top` | `make route`, then the top with its corridor plan through scan chains, clock tree, global and detailed route (up to 30 rounds), fill, final database and GDS on the routed slice's views (global placement to global route took about 45 minutes on eight threads in run 33; the detailed route with the plan has not been timed) |
 | `make signoff` | `make top`, then the sign-off command on both levels and the own checks; fails at the end if any of them failed |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (not yet run on a final database of every level) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (run on the slice's a0 database; the others wait for their final databases) |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
 | `make own-checks` | The project's own checks on the final views: four-state reset simulation, SLVT and hold-buffer share, scan shift through every chain, and clock skew and flat timing across the levels (`make fourstate`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
 
