@@ -571,7 +571,8 @@ fullest point beside the west edge the core grid's M7 strap pair (x 477.2 to
 there the horizontal layers overflowed in one column of gcells (47 to 132
 gcells, runs 38 and 39a). M2 therefore keeps its full capacity over the 12 um
 of each corridor next to the centre region, where a bus wire on it is at
-most 12 um long.
+most 12 um long. With that, and 30 rounds of the router, the top's global
+route has no overflow (run 39e).
 
 At 48.9 um, with 43% of the tracks used by the buses, a trial global route
 of the placed top with a quarter of each layer held back still overflowed

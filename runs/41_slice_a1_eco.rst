@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run 41: Slice a1 ECO on run 15b's slice
-======================================
+=======================================
 
 Run 41 ran the a1 ECO stage (``make eco-fdp_slice THREADS=4``, with run
 15b's a0 files named old) on the signed-off a0 slice of run 15b. The first

@@ -8,49 +8,54 @@ ideal clock, after placement; hold is not measured before the clock tree.
 Overflow is that of a global route of the placed design. Pictures are written
 by ``flow/report.tcl`` and scaled to 800 pixels with ImageMagick's ``convert``.
 
-===  ==================================  ===========  ==========  =========  ======  ========  ======  =======================
-Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hold    Overflow  DRC     Area
-===  ==================================  ===========  ==========  =========  ======  ========  ======  =======================
-01   ``fdp_slice`` trial, 16 queues      synthesis    n/a         n/a        n/a     n/a       n/a     55,580 cells
-02   ``fdp_slice`` trial, 16 queues      placement    -55         -19.4      n/a     none      n/a     62,404 cells, 55.5%
-03   ``fdp_slice``, 8 queues             placement    +14.8       0          n/a     4,908     n/a     53,875 cells, 52.6%
-04   ``fdp_top`` with four slices        global pl.   -598        -33.2      n/a     n/a       n/a     44,415 cells, 52.3%
-05   ``fdp_slice``, routability          placement    +5.3        0          n/a     1         n/a     55,940 cells, 52.8%
-06   ``fdp_top``, register stages        placement    +16.4       0          n/a     163,084   n/a     112,865 cells, 56.1%
-07   ``fdp_slice``, port buffers         placement    +5.3        0          n/a     9         n/a     56,247 cells, 52.9%
-08   ``fdp_slice``, chains and tree      clock tree   -47.1       -0.72      +5.4    n/a       n/a     63,532 cells, 57.3%
-09   ``fdp_slice``, routing              global rt.   -416.1      -567.8     -37.6   37        31,469  63,867 cells, 57.5%
-10   ``fdp_slice``, early sign-off       global rt.   n/a         n/a        n/a     n/a       n/a     5 checks pass
-11   ``fdp_slice``, counters in place    final        -89.7       -1.275     -10.5   0         0       66,884 cells, 58.2%
-11b  ``fdp_slice``, clock balance        global rt.   -58.4       -0.49      +0.6    0         n/a     tree +399 buffers
-12   ``fdp_slice``, run 11 fixes         final        -62.5       -1.332     -4.3    0         0       76,463 cells, 62.8%
-13   ``fdp_slice``, routed repair        route        +0.1        0          n/a     n/a       2.9 M   stopped after one round
-14   ``fdp_slice``, split clock gates    final        +12.1       0          +7.4    0         0       66,953 cells, 58.0%
-15   ``fdp_slice``, slew margin 25%      final        +11.1       0          +7.8    0         0       68,320 cells, 58.4%
-14b  ``fdp_slice``, slew margin 25%      global rt.   +25.7       0          +11.9   0         n/a     not routed
-20   ``fdp_top``, centre region 200 um   placement    +15.7       0          n/a     122,079   n/a     116,198 cells, 51.6%
-21   ``fdp_top``, chains and tree        clock tree   -1,122.6    n/a        -1,104  n/a       n/a     4 chains, 12,759 flops
-22   ``fdp_top``, tree on slice views    clock tree   -60.2       -4.62      +7.7    n/a       n/a     3,598 hold buffers
-23   ``fdp_top``, M4-M7 RC, 57 um        placement    +8.4        0          n/a     26,248    n/a     106,328 cells, 47.3%
-24   ``fdp_top``, chains and tree        clock tree   -2.3        -0.011     +6.2    n/a       n/a     545 hold buffers
-25   ``fdp_top``, density 0.45, routab.  placement    -23.9       -0.230     n/a     18,022    n/a     117,909 cells, 48.0%
-26   ``fdp_top``, completion merge       global rt.   -280.8      -726       -45.9   1,592     n/a     127,375 cells
-26b  ``fdp_top``, V3 at 0.62             clock tree   -32.2       -0.288     -117.4  870       n/a     98,216 cells placed
-27   ``fdp_top``, first route (V3)       final        -476.7      -693.8     -133.0  1,238     106,478 113,256 cells, 47.7%
-28   ``fdp_top``, tree by branches       clock tree   -256.1      -0.256     +8.4    1,046     n/a     105,763 cells
-29   ``fdp_top``, rebuilt, new tree      final        -371.0      -666.9     -69.7   1,212     109,358 111,080 cells, 47.6%
-30   ``fdp_top``, sign-off of run 29     final        -371.0      -667.3     -68.5   1,212     126,645 111,080 cells, 47.6%
-31   ``fdp_top``, grid vias, scan hold   final        -435.6      -465.1     -59.8   1,040     14,477  109,218 cells, 47.5%
-32   ``fdp_top``, bus plan               global rt.   -113.6      -23.5      -59.0   877       n/a     100,326 cells
-33   ``fdp_top``, test pins north        global rt.   -166.1      -93.0      -47.2   253       n/a     100,313 cells
-34   ``fdp_top``, APB slave west         global rt.   -107.4      -47.8      -1.5    620       n/a     100,741 cells
-35   ``fdp_top``, on slice 14, pins      global rt.   -148.2      -89.6      -16.8   471       n/a     n/a
-36   ``fdp_top``, gates split, pins S    global rt.   -142.5      -43.1      -23.0   92        n/a     n/a
-37   ``fdp_top``, on slice 15            global rt.   n/a         n/a        n/a     92        n/a     stopped at route repair
-38   ``fdp_top``, density 0.50, edges    global rt.   n/a         n/a        n/a     61        n/a     tree +4.4 ps, hold +7.8 ps
-40   ``fdp_slice`` a1 ECO on run 12      route        -38.5      n/a        +3.9    n/a       23,583  1.848% changed
-41   ``fdp_slice`` a1 ECO on run 15b     sign-off     -18.7       -0.027     +2.7    n/a       188     0.285% changed
-===  ==================================  ===========  ==========  =========  ======  ========  ======  =======================
+===  ==================================  ===========  ==========  =========  ======  ========  =======  =======================
+Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hold    Overflow  DRC      Area
+===  ==================================  ===========  ==========  =========  ======  ========  =======  =======================
+01   ``fdp_slice`` trial, 16 queues      synthesis    n/a         n/a        n/a     n/a       n/a      55,580 cells
+02   ``fdp_slice`` trial, 16 queues      placement    -55         -19.4      n/a     none      n/a      62,404 cells, 55.5%
+03   ``fdp_slice``, 8 queues             placement    +14.8       0          n/a     4,908     n/a      53,875 cells, 52.6%
+04   ``fdp_top`` with four slices        global pl.   -598        -33.2      n/a     n/a       n/a      44,415 cells, 52.3%
+05   ``fdp_slice``, routability          placement    +5.3        0          n/a     1         n/a      55,940 cells, 52.8%
+06   ``fdp_top``, register stages        placement    +16.4       0          n/a     163,084   n/a      112,865 cells, 56.1%
+07   ``fdp_slice``, port buffers         placement    +5.3        0          n/a     9         n/a      56,247 cells, 52.9%
+08   ``fdp_slice``, chains and tree      clock tree   -47.1       -0.72      +5.4    n/a       n/a      63,532 cells, 57.3%
+09   ``fdp_slice``, routing              global rt.   -416.1      -567.8     -37.6   37        31,469   63,867 cells, 57.5%
+10   ``fdp_slice``, early sign-off       global rt.   n/a         n/a        n/a     n/a       n/a      5 checks pass
+11   ``fdp_slice``, counters in place    final        -89.7       -1.275     -10.5   0         0        66,884 cells, 58.2%
+11b  ``fdp_slice``, clock balance        global rt.   -58.4       -0.49      +0.6    0         n/a      tree +399 buffers
+12   ``fdp_slice``, run 11 fixes         final        -62.5       -1.332     -4.3    0         0        76,463 cells, 62.8%
+13   ``fdp_slice``, routed repair        route        +0.1        0          n/a     n/a       2.9 M    stopped after one round
+14   ``fdp_slice``, split clock gates    final        +12.1       0          +7.4    0         0        66,953 cells, 58.0%
+15   ``fdp_slice``, slew margin 25%      final        +11.1       0          +7.8    0         0        68,320 cells, 58.4%
+14b  ``fdp_slice``, slew margin 25%      global rt.   +25.7       0          +11.9   0         n/a      not routed
+20   ``fdp_top``, centre region 200 um   placement    +15.7       0          n/a     122,079   n/a      116,198 cells, 51.6%
+21   ``fdp_top``, chains and tree        clock tree   -1,122.6    n/a        -1,104  n/a       n/a      4 chains, 12,759 flops
+22   ``fdp_top``, tree on slice views    clock tree   -60.2       -4.62      +7.7    n/a       n/a      3,598 hold buffers
+23   ``fdp_top``, M4-M7 RC, 57 um        placement    +8.4        0          n/a     26,248    n/a      106,328 cells, 47.3%
+24   ``fdp_top``, chains and tree        clock tree   -2.3        -0.011     +6.2    n/a       n/a      545 hold buffers
+25   ``fdp_top``, density 0.45, routab.  placement    -23.9       -0.230     n/a     18,022    n/a      117,909 cells, 48.0%
+26   ``fdp_top``, completion merge       global rt.   -280.8      -726       -45.9   1,592     n/a      127,375 cells
+26b  ``fdp_top``, V3 at 0.62             clock tree   -32.2       -0.288     -117.4  870       n/a      98,216 cells placed
+27   ``fdp_top``, first route (V3)       final        -476.7      -693.8     -133.0  1,238     106,478  113,256 cells, 47.7%
+28   ``fdp_top``, tree by branches       clock tree   -256.1      -0.256     +8.4    1,046     n/a      105,763 cells
+29   ``fdp_top``, rebuilt, new tree      final        -371.0      -666.9     -69.7   1,212     109,358  111,080 cells, 47.6%
+30   ``fdp_top``, sign-off of run 29     final        -371.0      -667.3     -68.5   1,212     126,645  111,080 cells, 47.6%
+31   ``fdp_top``, grid vias, scan hold   final        -435.6      -465.1     -59.8   1,040     14,477   109,218 cells, 47.5%
+32   ``fdp_top``, bus plan               global rt.   -113.6      -23.5      -59.0   877       n/a      100,326 cells
+33   ``fdp_top``, test pins north        global rt.   -166.1      -93.0      -47.2   253       n/a      100,313 cells
+34   ``fdp_top``, APB slave west         global rt.   -107.4      -47.8      -1.5    620       n/a      100,741 cells
+35   ``fdp_top``, on slice 14, pins      global rt.   -148.2      -89.6      -16.8   471       n/a      n/a
+36   ``fdp_top``, gates split, pins S    global rt.   -142.5      -43.1      -23.0   92        n/a      n/a
+37   ``fdp_top``, on slice 15            global rt.   n/a         n/a        n/a     92        n/a      stopped at route repair
+38   ``fdp_top``, density 0.50, edges    global rt.   n/a         n/a        n/a     61        n/a      tree +4.4 ps, hold +7.8 ps
+39a  ``fdp_top``, inner edge columns     global rt.   n/a         n/a        n/a     155       n/a      tree +2.0 ps, hold -5.2 ps
+39b  ``fdp_top``, density 0.55           global rt.   n/a         n/a        n/a     17        n/a      tree +6.0 ps, hold +7.7 ps
+39c  ``fdp_top``, 39a with M2 strips     global rt.   n/a         n/a        n/a     2         n/a      north of the banks
+39d  ``fdp_top``, 39b with M2 strips     global rt.   n/a         n/a        n/a     1         n/a      at the north edge
+39e  ``fdp_top``, 39c with 30 rounds     global rt.   n/a         n/a        n/a     0         n/a      repair not ended
+40   ``fdp_slice`` a1 ECO on run 12      route        -38.5       n/a        +3.9    n/a       23,583   1.848% changed
+41   ``fdp_slice`` a1 ECO on run 15b     sign-off     -18.7       -0.027     +2.7    n/a       188      0.285% changed
+===  ==================================  ===========  ==========  =========  ======  ========  =======  =======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``03_slice_placement.rst``, ``04_top_global_placement.rst``,
@@ -85,6 +90,10 @@ Runs 32 to 36 stopped at global route, and their figures are the flow's
 on global route parasitics. Run 40 is the a1 ECO of the slice, whose
 figures are the sign-off command's at a1 (10 ps hold uncertainty) after one
 round of routing of the changed nets, with the router's markers.
+Runs 37 to 39 stopped at global route with overflow, which leaves no
+global routes to time, so their slack and hold are the clock tree stage's
+on placement parasitics, given under area. Run 41's figures are the
+sign-off command's at a1, and its DRC count is the deck's.
 Run 30's are the sign-off command's on run 29's database, and its DRC count
 is the deck's on 529 of the top's 2,645 windows, as is run 31's on its own
 database; run 31's worst setup slack is one scan hop, and its worst

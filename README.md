@@ -35,10 +35,13 @@ runs named with them, at the commits given in their records.
   bus plan. Its last routed database is run 31's (commit 22114db), whose
   misses stand in `signoff/pending`. Runs 38 and 39 (commit 5d526e6 and
   later) removed the overflow of its global route in the centre region and
-  beside the west edge, from 92 in run 37 to 1 in run 39d, with the edge
-  repeaters inside the centre region, a lower placement density and M2 at
-  full capacity next to the edges of the centre region. Setup after the
-  clock tree is +2.0 to +6.0 ps. Its top grid lays M7 and M8 over each
+  beside the west edge, from 92 in run 37 to none in run 39e, with the edge
+  repeaters inside the centre region, a placement density of 0.50, M2 at
+  full capacity next to the edges of the centre region and 30 rounds of the
+  router. Setup after the clock tree is +2.0 ps and hold -5.2 ps (run
+  39a's placement, which 39e routes). The repair on 39e's global routes had
+  not ended at the time of writing, so the top has no timing on global
+  routes yet. Its top grid lays M7 and M8 over each
   slice from the slice's own outline (commit e24c541), which gave 0.94% at
   the slices on a re-gridded placed top with estimated wires, not yet on a
   routed top. The top's a1 ECO has not been run.
@@ -58,7 +61,7 @@ Targets against measured results:
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 30 sign-off at both levels |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 30 sign-off at both levels |
 | Core clock, slice | 1.0 GHz at SS with OCV | +11.1 ps setup on extracted parasitics | run 15b sign-off (met) |
-| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); +2.0 to +6.0 ps after the clock tree with the bus plan, global route overflow from 92 to 1 | runs 31, 38, 39 (open) |
+| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); +2.0 ps after the clock tree with the bus plan, global route overflow from 92 to none | runs 31, 39a, 39e (open) |
 | Hold at FF | met with 5 ps uncertainty | slice +7.8 ps; top -59.8 ps at FF, -85.4 ps at SS (run 31), -47.2 ps at global route (run 33) | runs 15b, 31, 33 (top open) |
 | Skew 100 ps | across the hierarchy | slice alone 44.2 ps; across the hierarchy 198.4 ps at SS, 185.9 ps at FF on runs 31 and 12 | `skew-fdp_slice` on run 15b, `flat-timing` on run 31 (open) |
 | Clock slew 60 ps at TT | met | slice met (38.3 ps); top 223.5 ps at 5 of 12,759 clock pins | runs 15b, 31 (top open) |
@@ -113,7 +116,8 @@ changed nets with the kept nets as regular wiring and repair slew again on
 the extracted a1 wires (run 41).
 
 Open at the top: the detailed route with the bus plan, which has not been
-run (runs 32 to 39 stopped at global route; run 39d left one overflow);
+run (runs 32 to 39 stopped at global route; run 39e is the first without
+overflow);
 every top row of `signoff/pending`, which still gives run 31's figures for
 setup, hold, port skew, clock and data slew, IR drop, DRC, LVS and routing;
 flat timing and skew across the hierarchy on the new levels; the a1 ECO;
