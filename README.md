@@ -48,7 +48,8 @@ runs named with them, at the commits given in their records.
 
 Bench, coverage and mutant figures come from run 30's sign-off at commit
 32e364e and from the slice's sign-offs of runs 15b and 41. CI passed from a
-fresh clone of commit 535070f in 2,206 s on 6 cores beside other runs.
+fresh clone of commit 9f21ab9 with an empty home in 1,783 s on 6 cores
+beside other runs.
 `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
