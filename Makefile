@@ -252,6 +252,7 @@ views: $(SLICE_VIEWS)/fdp_slice.lef $(SLICE_VIEWS)/fdp_slice_slow.lib $(SLICE_VI
 build/fdp_top/$(REV)/synth.v: $(SLICE_VIEWS)/fdp_slice.lef $(SLICE_VIEWS)/fdp_slice_slow.lib
 build/fdp_top/$(REV)/floorplan.odb: $(SLICE_VIEWS)/fdp_slice.lef
 build/fdp_top/$(REV)/global.odb: $(SLICE_VIEWS)/fdp_slice_slow.lib
+build/fdp_top/$(REV)/cts.odb: $(SLICE_VIEWS)/fdp_slice_fast.lib
 
 # ============================================================================
 # Targets
@@ -554,8 +555,8 @@ own-checks:
 ECO_BASE = a0
 ECO_REV  = a1
 
-# Free memory that the detailed route of the changed nets waits for, and
-# the last round of that route
+# Free memory that the ECO stage waits for, and the last round of its
+# detailed route
 ECO_ROUTE_GB     ?= 24
 ECO_ROUTE_ROUNDS ?= 20
 
@@ -577,27 +578,28 @@ $(1)_ECO_RUN   = env FLOW_DIR=$(CURDIR)/flow BUILD=$(CURDIR)/build/$(1)/$(ECO_RE
                    TOP_LAYER=$(TOP_LAYER_$(1)) SLICE_VIEWS=$(CURDIR)/$(ECO_SLICE) \
                    DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen
 
-$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco,flow/eco.tcl $(CORNERS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(ECO_BASE) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
-$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco_route,flow/eco_route.tcl flow/libraries.tcl,$(TOP_LAYER_$(1)) $(ECO_ROUTE_ROUNDS)))
-$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco_merge,flow/eco_merge.tcl flow/libraries.tcl,))
-$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/final,$(FINAL_$(1)) $(CORNERS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
+$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco,flow/eco.tcl $(CORNERS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(ECO_BASE) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS) $(ECO_ROUTE_ROUNDS)))
+$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/final,$(FINAL_$(1)) $(DRIVE_$(1)) $(CORNERS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
 $(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/gds,$(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(ECO_LEFS_$(1)) $(ECO_GDS_$(1))))
 
-# Repair and legal placement on a0's database, the changed nets routed in
-# a session of their own, their wires merged back, then fill and the final
-# database as in a0
-build/$(1)/$(ECO_REV)/eco_place.def build/$(1)/$(ECO_REV)/eco_cells.txt &: build/$(1)/$(ECO_BASE)/final.odb build/$(1)/$(ECO_BASE)/final.spef build/$(1)/$(ECO_REV)/stamps/eco $(ECO_INPUTS_$(1))
-	$$(call eco_stage,$(1),flow/eco.tcl,eco)
-
-build/$(1)/$(ECO_REV)/eco_route.def: build/$(1)/$(ECO_REV)/eco_place.def build/$(1)/$(ECO_REV)/eco_cells.txt build/$(1)/$(ECO_REV)/stamps/eco_route
+# Repair, legal placement and the route of the changed nets on a0's
+# database, then the drive step, fill and the final database as in a0. The
+# route holds the whole level in memory, so the stage waits for room.
+build/$(1)/$(ECO_REV)/route.odb build/$(1)/$(ECO_REV)/eco_cells.txt &: build/$(1)/$(ECO_BASE)/final.odb build/$(1)/$(ECO_BASE)/final.spef build/$(1)/$(ECO_REV)/stamps/eco $(ECO_INPUTS_$(1))
 	@until [ $$$$(awk '/MemAvailable/ { print int($$$$2 / 1048576) }' /proc/meminfo) -ge $(ECO_ROUTE_GB) ]; do \
-	  echo "$(1): $(ECO_REV) eco_route waits for $(ECO_ROUTE_GB) GB"; sleep 300; done
-	$$(call eco_stage,$(1),flow/eco_route.tcl,eco_route,ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS))
+	  echo "$(1): $(ECO_REV) eco waits for $(ECO_ROUTE_GB) GB"; sleep 300; done
+	@for try in 1 2 3 4 5; do \
+	  $(MAKE) --no-print-directory eco-stage-$(1) && exit 0; \
+	  grep -q "joins the retry list" $$($(1)_ECO_BUILD)/logs/eco.log || exit 1; \
+	done; exit 1
 
-build/$(1)/$(ECO_REV)/route.odb: build/$(1)/$(ECO_REV)/eco_route.def build/$(1)/$(ECO_REV)/stamps/eco_merge
-	$$(call eco_stage,$(1),flow/eco_merge.tcl,eco_merge)
+# One try of the ECO stage. A route that stops on a pin without access
+# adds it to the stage's retry list, and the next try frees its net too.
+eco-stage-$(1):
+	$$(call eco_stage,$(1),flow/eco.tcl,eco,ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS))
 
 build/$(1)/$(ECO_REV)/final.odb build/$(1)/$(ECO_REV)/final.def build/$(1)/$(ECO_REV)/final.v build/$(1)/$(ECO_REV)/final.spef &: build/$(1)/$(ECO_REV)/route.odb build/$(1)/$(ECO_REV)/stamps/final
+	$$(if $(DRIVE_$(1)),$$(call eco_stage,$(1),$(DRIVE_$(1)),slew_drive))
 	$$(call eco_stage,$(1),$(FINAL_$(1)),final)
 
 build/$(1)/$(ECO_REV)/final.gds: build/$(1)/$(ECO_REV)/final.def build/$(1)/$(ECO_REV)/stamps/gds $(ECO_GDS_$(1))
@@ -612,7 +614,7 @@ build/$(1)/$(ECO_REV)/final.gds: build/$(1)/$(ECO_REV)/final.def build/$(1)/$(EC
 
 eco-$(1): build/$(1)/$(ECO_REV)/final.gds
 
-.PHONY: eco-$(1)
+.PHONY: eco-$(1) eco-stage-$(1)
 endef
 
 # One OpenROAD stage of the ECO: level, script, log name and further settings

@@ -1099,16 +1099,16 @@ ECO times its slices by the a1 slice's views (``make eco-views``).
 ===============  ==============================================================
 Stage            Work
 ===============  ==============================================================
-Repair           The a0 database is read with its extracted parasitics. Clock nets and the buffers and inverters that drive them are marked dont_touch, and registers and clock gates are dont_use. Slew is repaired to 70 ps with no margin, setup by sizing and pin swaps with 5 ps of margin, and hold with the HB delay cells and 5 ps of margin above the 10 ps uncertainty. Global routing follows each change incrementally.
+Repair           The a0 database is read with its extracted parasitics. Clock nets and the buffers and inverters that drive them are marked dont_touch, and registers and clock gates are dont_use. Slew is repaired to 5% inside 70 ps, setup by sizing and pin swaps with 15 ps of margin, and hold with the HB delay cells and 5 ps of margin above the 10 ps uncertainty. Global routing follows each change incrementally.
 Legal placement  Every unchanged cell is locked, the new and resized cells are legalised, and each cell gets its a0 status back.
-Route            The changed nets lose their wires. In a session read from DEF, every other net becomes special wiring with its a0 shapes, except nets with M1 or M2 metal over a changed cell, which are routed again too, so that no pin is left without an access point. The free nets are then globally and detailed routed.
-Merge            The routed nets and any new via replace their entries in the placed DEF, which becomes the routed database.
+Route            The changed nets lose their wires and are detail-routed in the same session, with every other net's a0 wires in place as regular wiring.
+Drive            On the extracted a1 wires, the driver of each pin within 5% of 70 ps takes the next faster threshold voltage of the same cell, as in a0's final stage, so no wire moves.
 Final            Fill, database, DEF, netlist, parasitics and report, as in a0, then the GDS.
 ===============  ==============================================================
 
 The detailed router builds every tile of the level in its first round,
-whatever the number of nets it routes. On the slice it needed about 20 GB
-(run 40), and its stage waits for 24 GB of free memory.
+whatever the number of nets it routes. On the slice it needed about 24 GB
+(run 40), and the stage waits for 24 GB of free memory.
 
 10.3 Sign-off of a1
 -------------------

@@ -87,14 +87,17 @@ foreach inst [$block getInsts] {
 
 # Repair
 # Global routing follows each change incrementally, so that repair times
-# new nets on their own routes. Slew comes first, with no margin, since a
-# margin of 10% doubled the buffers and took the slice past its 2%. Setup
-# follows by sizing and pin swaps, then hold with the HB delay cells, which
-# repair_design would otherwise take as wire buffers.
+# new nets on their own routes. Slew comes first, 5% inside the limit,
+# which the drive step after routing keeps as its band (slew_drive.tcl),
+# since a margin of 10% doubled the buffers and took the slice past its 2%
+# (run 40). Setup follows by sizing and pin swaps with 15 ps of margin,
+# because the routes of run 41 cost a0's worst path 30 ps. Hold comes last,
+# with the HB delay cells, which repair_design would otherwise take as wire
+# buffers.
 global_route -start_incremental
 
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -verbose
+repair_design -slew_margin 5 -cap_margin 0
+repair_timing -setup -setup_margin 15 -skip_gate_cloning -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2 -verbose
 set_dont_use [get_lib_cells */HB*]
@@ -146,6 +149,26 @@ foreach name [concat [dict keys $added] [dict keys $resized]] {
     }
   }
 }
+# Pins that lost their access point in an earlier try of this stage
+# (DRT-1231) lose their nets' wires too, so that the router finds their
+# access again. A route that stops on such a pin adds it to the list.
+set retry_list $::env(BUILD)/eco_route_retry.txt
+set retry_pins {}
+if {[file exists $retry_list]} {
+  set file [open $retry_list]
+  set retry_pins [split [string trim [read $file]] \n]
+  close $file
+}
+foreach pin_name $retry_pins {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  dict set changed_nets [$net getName] $net
+}
+
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -166,15 +189,40 @@ close $out
 
 report_figures $report "After repair, on a0 wires and new estimates"
 
-# Placed database for the route
-# The detailed router holds every net of the slice in memory as it routes,
-# which took 24 GB in the first round on the changed nets alone, so the
-# changed nets are routed in a session of their own (eco_route.tcl) and
-# their wires brought back by DEF.
+# Route
+# The changed nets are routed in this session, with every other net's a0
+# wires in place as regular wiring, so that the router checks spacing
+# against them. Run 41 routed them in a session of its own, with the kept
+# nets as special wiring, and left about 800 corner spacing and end-of-line
+# markers between new and kept wires, which that router did not check.
+# A pin of an untouched net can lose its access point in a later round
+# (DRT-1231, run 43: the scan enable pin of a register beside a new cell),
+# which stops the router, and a second route in the same session no longer
+# has the a0 wires. The pin is written to the retry list and the stage
+# fails, and make runs it again from a0.
 foreach object $frozen {
   $object setDoNotTouch 0
 }
-write_def $::env(BUILD)/eco_place.def
+set route [list detailed_route \
+  -droute_end_iter      $::env(ECO_ROUTE_ROUNDS) \
+  -output_drc           $::env(BUILD)/reports/eco_drc.rpt \
+  -verbose              1]
+if {[catch {tee -variable route_log $route} message]} {
+  if {[regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    set file [open $retry_list a]
+    puts $file $pin_name
+    close $file
+    utl::error FDP 31 "ECO route stopped at $pin_name, which joins the retry list"
+  }
+  utl::error FDP 30 "ECO route stopped: $message"
+}
+unset route_log
+set out [open $report a]
+puts $out [format "  %-34s %10d" "nets freed for pin access" [llength $retry_pins]]
+close $out
+check_antennas -report_file $::env(BUILD)/reports/eco_antennas.rpt
+
+write_db $::env(BUILD)/route.odb
 set out [open $::env(BUILD)/eco_cells.txt w]
 puts $out [join [concat [dict keys $added] [dict keys $resized]] \n]
 close $out

@@ -22,13 +22,13 @@ foreach net [$block getNets] {
 }
 
 # Faster drivers for the last slew misses
-# The list exists where the level's flow chose them (slew_drive.tcl). An
-# a1 database has its slew repaired by the ECO stage instead.
+# The list exists where the level's flow or its a1 ECO chose them
+# (slew_drive.tcl).
 if {[file exists $::env(BUILD)/slew_drive.txt]} {
   set drive_list [open $::env(BUILD)/slew_drive.txt]
   foreach line [split [string trim [read $drive_list]] "\n"] {
-    if {$line ne ""} {
-      lassign $line name master
+    # Names keep their escaped brackets, so the line is not read as a list
+    if {[regexp {^(\S+)\s+(\S+)$} $line -> name master]} {
       [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
     }
   }

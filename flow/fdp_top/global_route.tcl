@@ -96,17 +96,27 @@ tee -file $report -append [list global_route -allow_congestion -congestion_itera
 # (EST-0005, run 37), so such a route is saved under its own name for
 # reading and the stage stops before the detailed route. Otherwise slew,
 # setup and hold are repaired once more on the global routes, with the
-# slice's margins, and only the nets that change are routed again.
-global_route -start_incremental
+# slice's margins.
+# Each repair runs outside the router's incremental mode, which routed
+# every changed net again at once and kept the first slew pass over the
+# top's 110,639 nets going for over 20 minutes without an end (run 39e).
+# Changed nets keep placement estimates until the detailed placement after
+# the repair, whose changes alone are then routed again.
 if {[catch {estimate_parasitics -global_routing} message]} {
   write_db $::env(BUILD)/global_route_overflow.odb
   utl::error FDP 10 "global route left overflow, see reports/congestion_route.rpt: $message"
 }
-repair_design -slew_margin 25 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 set_dont_use [get_lib_cells */HB*]
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt
 
