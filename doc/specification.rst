@@ -1130,56 +1130,52 @@ fails on any that moved, changed cell or was added or removed.
 10.4 Slice results
 ------------------
 
-The slice ECO of run 41 started from the signed-off slice of run 15b, which
-has 68,325 instances. Its changes are listed below, as the repair session
-counted them.
+The slice ECO of run 43 started from run 42's slice, which repeats the
+signed-off slice of run 15b. Its changes are listed below, as the frozen
+check of the sign-off command counted them against a0's 68,320 cells.
 
 ==========================================  ==========  ==================
 Change                                      Cells       Share of a0
 ==========================================  ==========  ==================
-Cells added for slew and hold               177         0.26%
-Cells resized                               13          0.02%
-Resized cells moved by legal placement      5           0.01%
-Total against the 2% rule                   190         0.28%
+Cells added for slew and hold               488         0.71%
+Cells resized, the drive step included      85          0.12%
+Resized cells moved by legal placement      15          0.02%
+Total against the 2% rule                   588         0.86%
 ==========================================  ==========  ==================
 
-Run 40 had taken the same stages on the slice of run 12, which left 3,033
-pins over 70 ps and needed 1,413 changes (1.85%). The slew margin of 25% on
-the global routes of run 15 left 547 pins over 70 ps on the a0 wires, and
-the repair brought them to 12 on estimates, with setup at +11.1 ps and hold
-at +5.7 ps with 10 ps of uncertainty.
-
-The route of the 346 changed nets took 20 rounds and 8,073 s on four
-threads and left 7 markers. The sign-off command on the a1 database passes
-the frozen check (0.285% changed), hold (+2.7 ps at FF with 10 ps of
-uncertainty), power (44.1 mW), IR drop (0.65%), the benches and
-equivalence, and fails as listed below.
+The 547 pins over 70 ps on the a0 wires came to 8 on the repair's
+estimates. The route of the changed nets ended with no marker, after one
+retry for a scan enable pin that lost its access point, and the drive step
+made 34 drivers faster. The sign-off command on the a1 database gives the
+figures below.
 
 ==========================================  ==========================================
-Check                                       a1 (run 41)
+Check                                       a1 (run 43)
 ==========================================  ==========================================
-Supply pins                                 663,608 filler pins on no rail
-Routing                                     about 800 corner spacing and end-of-line markers
-DRC                                         188 spacing markers among the counters
-LVS                                         3 shorts
-Data pins over 70 ps                        381 at SS, 60 at TT, 47 at FF, worst 122.8 ps
-Setup at SS                                 -18.7 ps, 3 endpoints
+Setup at SS                                 +4.0 ps
+Hold at FF, 10 ps uncertainty               +2.0 ps
+Data pins over 70 ps                        42 at SS, 6 at TT, 1 at FF, worst 104.5 ps
+Routing, DRC, LVS, supply pins              clean
+Power at TT, static IR drop                 44.1 mW, 0.65%
+RTL comparison                              fails, 8,475 registers unmatched
 ==========================================  ==========================================
 
-The fillers had no rail because a database read from DEF has no global
-connection rules, and the merge stage now sets them. The markers lie
-between new wires and kept ones, which the route session holds as special
-wiring. Of the slew misses, 73 are on nets of added cells whose detailed
-routes are longer than their global routes, and 280 on a0 drivers.
+Run 41 had routed its changed nets in a session of its own with the kept
+nets as special wiring, which left about 800 routing markers, 188 DRC
+markers, 3 shorts and setup at -18.7 ps, and run 40 had needed 1.85% of
+the instances on an earlier slice.
 
 10.5 Open items of a1
 ---------------------
 
-Neither level is signed off at a1. The slice's changed nets must be routed
-with the kept nets as regular wiring, so that the router checks its new
-wires against them, and slew must be repaired again on the extracted a1
-wires before that route. The top's ECO has not been run, since the top has
-no routed a0 database yet.
+Neither level is signed off at a1. At the slice, 42 pins stay over 70 ps
+in the per-source counters, the worst on the net of a buffer that the ECO
+added and whose detailed route is longer than its estimate. A second round
+of repair on the extracted a1 wires is planned, within the 1.14% of the
+instances that the 2% rule leaves. The RTL comparison of the a1 netlist
+failed while its equivalence with the synthesis netlist passed, and the
+cause has not been found. The top's ECO has not been run, since the top
+has no routed a0 database yet.
 
 11. Estimates
 =============

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 42: Slice rebuilt on a new machine
-=====================================
+======================================
 
 The build folder was lost with the machine that held it, so the slice was
 rebuilt from RTL with ``make build/fdp_slice/a0/final.gds THREADS=8`` on an
@@ -43,5 +43,16 @@ buffers to SLVT, one OA33 to LVT). The detailed route ended with no marker
 after six rounds (25,386, 5,137, 4,035, 213, 18, 0 markers). Run 15's
 rounds were not recorded, so they are not compared here.
 
-The sign-off of this database is recorded in run 43, beside the a1 ECO
-that starts from it.
+3 Sign-off
+==========
+
+``signoff run signoff/fdp_slice.toml --out build/signoff/fdp_slice-a0 -j 4``
+on this database took 35 minutes, beside the top's global route and the
+slice's a1 ECO::
+
+  SIGNOFF PASS fdp_slice-a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 15b's in ``runs/signoff.csv`` (setup +11.1 ps at SS,
+hold +7.754 ps at FF, power 44.132 mW, 50,285 cells after synthesis, about
+533,160 um of wire). It was run without ``--record``, so the file was not written
+again.

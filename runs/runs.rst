@@ -55,6 +55,9 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 39e  ``fdp_top``, 39c with 30 rounds     global rt.   n/a         n/a        n/a     0         n/a      repair not ended
 40   ``fdp_slice`` a1 ECO on run 12      route        -38.5       n/a        +3.9    n/a       23,583   1.848% changed
 41   ``fdp_slice`` a1 ECO on run 15b     sign-off     -18.7       -0.027     +2.7    n/a       188      0.285% changed
+42   ``fdp_slice`` rebuilt, new machine  sign-off     +11.1       0          +7.8    0         0        68,320 cells, as run 15b
+43   ``fdp_slice`` a1, route in session  sign-off     +4.0        0          +2.0    n/a       0        0.861% changed
+44   ``fdp_top``, repair outside incr.   global rt.   -0.9        -0.001     +10.0   0         n/a      1,610 pins over 90 ps
 ===  ==================================  ===========  ==========  =========  ======  ========  =======  =======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
@@ -71,7 +74,7 @@ Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
 ``24_top_clock_tree_route.rst``, ``25_top_placement_density.rst``,
 ``26_top_completion_merge.rst``, ``27_top_first_route.rst``,
 ``28_top_clock_branches.rst``, ``29_top_rebuild_route.rst``,
-``30_top_signoff.rst``, ``31_top_grid_vias.rst``, ``32_top_bus_plan.rst``, ``33_top_test_pins.rst``, ``34_top_apb_slave.rst``, ``35_top_on_slice_14.rst``, ``36_top_gate_split.rst``, ``37_top_on_slice_15.rst``, ``40_slice_a1_eco.rst``, ``41_slice_a1_eco.rst``. Run 20's
+``30_top_signoff.rst``, ``31_top_grid_vias.rst``, ``32_top_bus_plan.rst``, ``33_top_test_pins.rst``, ``34_top_apb_slave.rst``, ``35_top_on_slice_14.rst``, ``36_top_gate_split.rst``, ``37_top_on_slice_15.rst``, ``38_top_edge_columns.rst``, ``39_top_edge_strip.rst``, ``40_slice_a1_eco.rst``, ``41_slice_a1_eco.rst``, ``42_slice_rebuild.rst``, ``43_slice_a1_eco.rst``, ``44_top_route_repair.rst``. Run 20's
 overflow is that of a trial global route of five rounds with the clock nets
 left out, and run 21 stopped before timing repair, because the slice's views
 from global placement carry no clock tree latency. Run 23's overflow is that

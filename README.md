@@ -21,35 +21,35 @@ runs named with them, at the commits given in their records.
   commit 52e860f with the final stage of commit 4d7d75a, gives SIGNOFF PASS
   (28 checks, setup +11.1 ps at SS, hold +7.8 ps at FF, no data pin over
   90 ps, IR drop 0.62%, DRC, LVS and routing clean), its own checks pass,
-  and its figures are in `runs/signoff.csv`. Its hand-off views and timing
-  reports (`make handoff-a0-fdp_slice`) were built from that database.
-- `fdp_slice` a1 is not signed off. The ECO of run 41 changed 190 of the
-  68,325 instances (0.285%, the frozen check's figure), and on its database
-  the sign-off command passes the frozen check, hold (+2.7 ps at FF with
-  10 ps of uncertainty), power and IR drop (0.65%), but fails the supply
-  pins of the fillers, about 800 routing markers and 188 DRC markers
-  between new and kept wires, 3 LVS shorts, 381 pins over 70 ps and setup
-  (-18.7 ps). The causes and the next steps are in
-  `runs/41_slice_a1_eco.rst`.
+  and its figures are in `runs/signoff.csv`. Run 42 rebuilt it from RTL on
+  an empty build folder at commit 475467e in 59 minutes, with the same
+  figures and SIGNOFF PASS again. Its hand-off views and timing reports
+  (`make handoff-a0-fdp_slice`) were built from run 15b's database.
+- `fdp_slice` a1 is not signed off. The ECO of run 43 (commit 9e5a221)
+  changed 588 cells, 0.861% of a0's 68,320 (the frozen check's figure),
+  routed its changed nets with no marker beside a0's wires, and on its
+  database the sign-off command passes setup (+4.0 ps at SS), hold
+  (+2.0 ps at FF with 10 ps of uncertainty), routing, DRC, LVS, the grid,
+  power and IR drop (0.65%). It fails on 42 data pins over 70 ps in the
+  per-source counters (worst 104.5 ps) and on the RTL comparison, whose
+  cause has not been found while equivalence with the synthesis netlist
+  passes. The details are in `runs/43_slice_a1_eco.rst`.
 - `fdp_top` is not signed off and has not been routed in detail since its
   bus plan. Its last routed database is run 31's (commit 22114db), whose
-  misses stand in `signoff/pending`. Runs 38 and 39 (commit 5d526e6 and
-  later) removed the overflow of its global route in the centre region and
-  beside the west edge, from 92 in run 37 to none in run 39e, with the edge
-  repeaters inside the centre region, a placement density of 0.50, M2 at
-  full capacity next to the edges of the centre region and 30 rounds of the
-  router. Setup after the clock tree is +2.0 ps and hold -5.2 ps (run
-  39a's placement, which 39e routes). The repair on 39e's global routes had
-  not ended at the time of writing, so the top has no timing on global
-  routes yet. Its top grid lays M7 and M8 over each
-  slice from the slice's own outline (commit e24c541), which gave 0.94% at
-  the slices on a re-gridded placed top with estimated wires, not yet on a
-  routed top. The top's a1 ECO has not been run.
+  misses stand in `signoff/pending`. Runs 38 and 39 removed the overflow of
+  its global route, and run 44 (commit 9e5a221) repaired on those global
+  routes in 9,755 s: no overflow, setup -0.9 ps at SS on one endpoint,
+  hold +10.0 ps at FF, and 1,610 data pins over 90 ps that the setup
+  repair's new routes left (`runs/44_top_route_repair.rst`). Its top grid
+  lays M7 and M8 over each slice from the slice's own outline (commit
+  e24c541), which gave 0.94% at the slices on a re-gridded placed top with
+  estimated wires, not yet on a routed top. The top's a1 ECO has not been
+  run.
 
 Bench, coverage and mutant figures come from run 30's sign-off at commit
-32e364e and from the slice's sign-offs of runs 15b and 41. CI passed from a
-fresh clone of commit 9f21ab9 with an empty home in 1,783 s on 6 cores
-beside other runs.
+32e364e and from the slice's sign-offs of runs 15b, 42 and 43. CI passed
+from a fresh clone of commit 9e5a221 with an empty home in 1,154 s on 6
+cores beside other runs.
 `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
@@ -62,8 +62,8 @@ Targets against measured results:
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 30 sign-off at both levels |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 30 sign-off at both levels |
 | Core clock, slice | 1.0 GHz at SS with OCV | +11.1 ps setup on extracted parasitics | run 15b sign-off (met) |
-| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); +2.0 ps after the clock tree with the bus plan, global route overflow from 92 to none | runs 31, 39a, 39e (open) |
-| Hold at FF | met with 5 ps uncertainty | slice +7.8 ps; top -59.8 ps at FF, -85.4 ps at SS (run 31), -47.2 ps at global route (run 33) | runs 15b, 31, 33 (top open) |
+| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); -0.9 ps on global routes with the bus plan and no overflow | runs 31, 44 (open) |
+| Hold at FF | met with 5 ps uncertainty | slice +7.8 ps; top -59.8 ps at FF, -85.4 ps at SS (run 31), +10.0 ps at global route (run 44) | runs 15b, 31, 44 (top open) |
 | Skew 100 ps | across the hierarchy | slice alone 44.2 ps; across the hierarchy 198.4 ps at SS, 185.9 ps at FF on runs 31 and 12 | `skew-fdp_slice` on run 15b, `flat-timing` on run 31 (open) |
 | Clock slew 60 ps at TT | met | slice met (38.3 ps); top 223.5 ps at 5 of 12,759 clock pins | runs 15b, 31 (top open) |
 | Max transition on data nets | 90 ps | slice met (47 pins over in run 14, none in run 15b); top 25,693 pins over at SS, worst 397.4 ps | runs 15b, 31 (top open) |
@@ -74,7 +74,7 @@ Targets against measured results:
 | Outline | die area at most 25,410 and 260,000 um2 | slice 224.0 by 113.4 um (25,401 um2); top 1,141.9 by 227.6 um (259,896 um2, 5.0:1) | runs 14, 31 |
 | Static IR drop | 0.8% slice, 1.2% top | slice 0.62% on the worst rail; top 2.482% VDD, 2.424% VSS at the slices' supply nodes, 1.24% at the top's own cells | run 15b sign-off; `signoff --only power,ir` on run 31 (top open) |
 | DRC, LVS | clean | slice clean; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 15b, 31 (top open) |
-| a1 ECO | within 2% of instances per level, then sign-off at a1 | slice 0.285% (177 added, 13 resized, 5 moved), hold +2.7 ps at 10 ps uncertainty, but setup -18.7 ps, 381 pins over 70 ps, 188 DRC and about 800 routing markers and 3 shorts after the route of its changed nets; top not run | run 41 sign-off at a1 (open) |
+| a1 ECO | within 2% of instances per level, then sign-off at a1 | slice 0.861% (488 added, 85 resized, 15 moved), setup +4.0 ps, hold +2.0 ps at 10 ps uncertainty, routing, DRC and LVS clean, but 42 pins over 70 ps (worst 104.5 ps) and the RTL comparison failing; top not run | run 43 sign-off at a1 (open) |
 
 ## RTL freeze
 
@@ -112,13 +112,14 @@ shift simulation passes through all 20 chains of the routed top and slices
 311a531 (`runs/own_checks.rst`). CI runs its steps side by side in 14.6
 minutes on 15 cores (commit bff30aa).
 
-Nothing is open at the slice for a0. At a1 the slice's ECO must route its
-changed nets with the kept nets as regular wiring and repair slew again on
-the extracted a1 wires (run 41).
+Nothing is open at the slice for a0. At a1 the slice needs a second round
+of slew repair on its extracted a1 wires, and the failing RTL comparison
+of its a1 netlist must be explained (run 43).
 
-Open at the top: the detailed route with the bus plan, which has not been
-run (runs 32 to 39 stopped at global route; run 39e is the first without
-overflow);
+Open at the top: a slew pass on the global routes that the setup repair
+changed, then the detailed route with the bus plan, which has not been
+run (runs 32 to 44 stopped at global route; run 44 is the first without
+overflow and with timing on its global routes);
 every top row of `signoff/pending`, which still gives run 31's figures for
 setup, hold, port skew, clock and data slew, IR drop, DRC, LVS and routing;
 flat timing and skew across the hierarchy on the new levels; the a1 ECO;
@@ -141,8 +142,8 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 |---|---|
 | `make ci` | The test command, run side by side: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan and scan target check |
 | `make place` | Both levels from RTL through placement, with cell counts, timing reports and pictures under `build/` |
-| `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (its detailed route took 54 minutes on six threads in run 14, 97 minutes on eight beside other runs in run 15) |
-| `make top` | `make route`, then the top with its corridor plan through scan chains, clock tree, global and detailed route (up to 30 rounds), fill, final database and GDS on the routed slice's views (global placement to global route took about 45 minutes on eight threads in run 33; the detailed route with the plan has not been timed) |
+| `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (RTL to GDS took 59 minutes on eight threads in run 42, 34 of them in the detailed route) |
+| `make top` | `make route`, then the top with its corridor plan through scan chains, clock tree, global and detailed route (up to 30 rounds), fill, final database and GDS on the routed slice's views (global placement to the end of global route took 3.1 hours on six threads in run 44, most of it in the repair on global routes; the detailed route with the plan has not been timed) |
 | `make signoff` | `make top`, then the sign-off command on both levels and the own checks; fails at the end if any of them failed |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (run on the slice's a0 database; the others wait for their final databases) |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
