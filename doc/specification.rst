@@ -1138,16 +1138,16 @@ check of the sign-off command counted them against a0's 68,320 cells.
 Change                                      Cells       Share of a0
 ==========================================  ==========  ==================
 Cells added for slew and hold               488         0.71%
-Cells resized, the drive step included      85          0.12%
+Cells resized, the drive step included      79          0.12%
 Resized cells moved by legal placement      15          0.02%
-Total against the 2% rule                   588         0.86%
+Total against the 2% rule                   582         0.85%
 ==========================================  ==========  ==================
 
 The 547 pins over 70 ps on the a0 wires came to 8 on the repair's
 estimates. The route of the changed nets ended with no marker, after one
 retry for a scan enable pin that lost its access point, and the drive step
-made 34 drivers faster. The sign-off command on the a1 database gives the
-figures below.
+made 28 drivers faster, none of them registers or clock gates. The
+sign-off command on the a1 database gives the figures below.
 
 ==========================================  ==========================================
 Check                                       a1 (run 43)
@@ -1171,7 +1171,7 @@ the instances on an earlier slice.
 Neither level is signed off at a1. At the slice, 42 pins stay over 70 ps
 in the per-source counters, the worst on the net of a buffer that the ECO
 added and whose detailed route is longer than its estimate. A second round
-of repair on the extracted a1 wires is planned, within the 1.14% of the
+of repair on the extracted a1 wires is planned, within the 1.15% of the
 instances that the 2% rule leaves. The RTL comparison of the a1 netlist
 failed while its equivalence with the synthesis netlist passed, and the
 cause has not been found. The top's ECO has not been run, since the top

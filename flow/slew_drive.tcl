@@ -55,6 +55,13 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     set master [[$inst getMaster] getName]
+
+    # Registers and clock gates keep their cells, which the a1 stepping
+    # freezes (check-flops)
+    if {[[$inst getMaster] isSequential] || [string match ICG* $master]} {
+      incr left
+      continue
+    }
     if {[regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} {
       set faster ${stem}L
     } elseif {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} {

@@ -124,7 +124,30 @@ with the synthesis netlist passes, so the failure is not understood. The
 check alone was started again and had not ended when this record was
 written.
 
-4 What is open
+4 Registers kept
+================
+
+``make check-flops-fdp_slice`` failed on that database: the drive step had
+given six registers of the per-source counters an SLVT cell, which the a1
+rules forbid for registers, although none moved::
+
+  FAIL no register, clock gate or macro moved               6 changed: {u_check/u_counters/g_source\[175\].released_q\[5\]$_SDFF_PN0_ was {SDFHx1_ASAP7_75t_L ...}, is {SDFHx1_ASAP7_75t_SL ...}} ...
+
+The drive step now leaves registers and clock gates alone (commit after
+1381c2b), which in a0 changes nothing, since its four drivers are
+combinational. The a1 drive step and final stage were run again on the
+same route: 28 drivers made faster, and the check passes::
+
+  PASS: registers, clock gates and macros where the start placed them
+
+``signoff run ... -D rev=a1 --only frozen,electrical,slack,goals`` on the
+new database gives the same setup (+4.0 ps), hold (+2.0 ps) and the same 42
+pins over 70 ps, and the frozen check passes with 488 cells added, 79
+resized and 15 moved, 0.852% of a0's 68,320 cells. The goals could not be
+judged in that partial run, which measures no placement figures. The full
+sign-off above was made on the first database, and was not repeated.
+
+5 What is open
 ==============
 
 - Slew. The 42 pins over 70 ps at SS lie in the per-source counters. The
@@ -132,6 +155,7 @@ written.
   the ECO added (``u_check/u_counters/wire36101``), made SLVT by the drive
   step, whose detailed route is longer than the repair's estimate. A second
   round of repair on the extracted a1 wires, which can buffer or upsize and
-  route again, is the next step, with room in the 2% bar (0.861% used).
+  route again, is the next step, with room in the 2% bar (0.852% used).
 - The RTL comparison, above.
-- The a1 views, the top's ECO and ``--record`` for a1.
+- The full sign-off on the second database, the a1 views, the top's ECO
+  and ``--record`` for a1.

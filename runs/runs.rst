@@ -56,7 +56,7 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 40   ``fdp_slice`` a1 ECO on run 12      route        -38.5       n/a        +3.9    n/a       23,583   1.848% changed
 41   ``fdp_slice`` a1 ECO on run 15b     sign-off     -18.7       -0.027     +2.7    n/a       188      0.285% changed
 42   ``fdp_slice`` rebuilt, new machine  sign-off     +11.1       0          +7.8    0         0        68,320 cells, as run 15b
-43   ``fdp_slice`` a1, route in session  sign-off     +4.0        0          +2.0    n/a       0        0.861% changed
+43   ``fdp_slice`` a1, route in session  sign-off     +4.0        0          +2.0    n/a       0        0.852% changed
 44   ``fdp_top``, repair outside incr.   global rt.   -0.9        -0.001     +10.0   0         n/a      1,610 pins over 90 ps
 ===  ==================================  ===========  ==========  =========  ======  ========  =======  =======================
 

@@ -26,7 +26,7 @@ runs named with them, at the commits given in their records.
   figures and SIGNOFF PASS again. Its hand-off views and timing reports
   (`make handoff-a0-fdp_slice`) were built from run 15b's database.
 - `fdp_slice` a1 is not signed off. The ECO of run 43 (commit 9e5a221)
-  changed 588 cells, 0.861% of a0's 68,320 (the frozen check's figure),
+  changed 582 cells, 0.852% of a0's 68,320 (the frozen check's figure),
   routed its changed nets with no marker beside a0's wires, and on its
   database the sign-off command passes setup (+4.0 ps at SS), hold
   (+2.0 ps at FF with 10 ps of uncertainty), routing, DRC, LVS, the grid,
@@ -74,7 +74,7 @@ Targets against measured results:
 | Outline | die area at most 25,410 and 260,000 um2 | slice 224.0 by 113.4 um (25,401 um2); top 1,141.9 by 227.6 um (259,896 um2, 5.0:1) | runs 14, 31 |
 | Static IR drop | 0.8% slice, 1.2% top | slice 0.62% on the worst rail; top 2.482% VDD, 2.424% VSS at the slices' supply nodes, 1.24% at the top's own cells | run 15b sign-off; `signoff --only power,ir` on run 31 (top open) |
 | DRC, LVS | clean | slice clean; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 15b, 31 (top open) |
-| a1 ECO | within 2% of instances per level, then sign-off at a1 | slice 0.861% (488 added, 85 resized, 15 moved), setup +4.0 ps, hold +2.0 ps at 10 ps uncertainty, routing, DRC and LVS clean, but 42 pins over 70 ps (worst 104.5 ps) and the RTL comparison failing; top not run | run 43 sign-off at a1 (open) |
+| a1 ECO | within 2% of instances per level, then sign-off at a1 | slice 0.852% (488 added, 79 resized, 15 moved), setup +4.0 ps, hold +2.0 ps at 10 ps uncertainty, routing, DRC and LVS clean, but 42 pins over 70 ps (worst 104.5 ps) and the RTL comparison failing; top not run | run 43 sign-off at a1 (open) |
 
 ## RTL freeze
 
