@@ -33,7 +33,10 @@ runs named with them, at the commits given in their records.
   power and IR drop (0.65%). It fails on 42 data pins over 70 ps in the
   per-source counters (worst 104.5 ps) and on the RTL comparison, whose
   cause has not been found while equivalence with the synthesis netlist
-  passes. The details are in `runs/43_slice_a1_eco.rst`.
+  passes. The full run judged the database before the drive step was kept
+  off registers (commit e50f023); the frozen, timing and slew checks were
+  repeated after it with the same figures. The details are in
+  `runs/43_slice_a1_eco.rst`.
 - `fdp_top` is not signed off and has not been routed in detail since its
   bus plan. Its last routed database is run 31's (commit 22114db), whose
   misses stand in `signoff/pending`. Runs 38 and 39 removed the overflow of
