@@ -128,6 +128,7 @@ module fdp_cfg_master
   // with it.
 
   logic        withdrawn;
+  logic        held_over;
   logic        start;
   logic        shift_bad;
   logic        local_answer;
@@ -138,7 +139,7 @@ module fdp_cfg_master
   logic [15:0] stale_count;
   logic [15:0] malformed_count;
 
-  assign start     = (state == IDLE) && request_sync && !acknowledge;
+  assign start     = (state == IDLE) && request_sync && !acknowledge && !held_over;
   assign shift_bad = held_wdata[13:8] > 6'd35;
 
   // Core registers answer at once, a slice in its cfg_done cycle. Only one
@@ -162,6 +163,20 @@ module fdp_cfg_master
       answer_value = {16'b0, stale_count};
     end else begin
       answer_value = {16'b0, malformed_count};
+    end
+  end
+
+  // Request held over a core reset
+  // A request that is high while the core is in reset may have been answered
+  // already, and the APB side can still be taking that answer, since its
+  // acknowledge synchroniser lags. Such a request is not started again until
+  // it falls, so the answer stays put; the APB side ends it with an error
+  // once it sees core_ready low, unless it took the answer first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_over <= request_sync;
+    end else begin
+      held_over <= held_over && request_sync;
     end
   end
 

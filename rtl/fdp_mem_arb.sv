@@ -106,8 +106,8 @@ module fdp_mem_arb
     pick       = turn;
     pick_valid = 1'b0;
     for (int k = FDP_SLICES - 1; k >= 0; k--) begin
-      if (eligible[2'(int'(turn) + k)]) begin
-        pick       = 2'(int'(turn) + k);
+      if (eligible[2'(turn + 2'(k))]) begin
+        pick       = 2'(turn + 2'(k));
         pick_valid = 1'b1;
       end
     end
