@@ -471,7 +471,8 @@ source is seen by the next charge. A charge is seen by a request of the same
 source checked in the next cycle. At the ports this means that a request
 accepted on ``rx_`` after a completion of its source has been accepted on
 ``tx_`` sees that completion's release. A request accepted earlier may see it
-or not.
+or not. A completion is accepted on ``tx_`` with the beat that holds its header
+slot.
 
 8.5 Response slots and reserves
 -------------------------------
@@ -540,14 +541,14 @@ The wait states of a transfer are listed below, with ``clk`` at 1.0 ns and
 two core accesses the request to the core stays low for at least five
 ``pclk`` cycles.
 
-==============================================================================================  ===========
-Transfer                                                                                        Wait states
-==============================================================================================  ===========
-``ID`` or ``STATUS``                                                                            1
-Refused in the APB domain (the first three cases above, or ``STATUS.core_ready`` at 0)          1
-Core access whose access phase starts four or more cycles after the last core access completed  5
-Core access that directly follows another core access                                           up to 7
-==============================================================================================  ===========
+===================================================================================================================  ===========
+Transfer                                                                                                             Wait states
+===================================================================================================================  ===========
+``ID`` or ``STATUS``                                                                                                 1
+Refused in the APB domain (the first three cases above, or ``STATUS.core_ready`` at 0 when the access phase starts)  1
+Core access whose access phase starts four or more cycles after the last core access completed                       5
+Any other core access                                                                                                5 to 7
+===================================================================================================================  ===========
 
 9.2 Register map
 ----------------
@@ -636,17 +637,29 @@ cycle that ``mreq_`` takes. On egress a read completion takes five slots and a
 write completion one. The link carries at most 0.75 read completions a
 cycle, and 1.25 completions a cycle with reads and writes in equal numbers.
 
-The one_slice run sends the same mix from eight sources of slice 0, each with
-a reserve of 8 and no pool, so that at most 64 requests are outstanding, with
-memory at 40 cycles and ``tx_ready`` at 1. It counts over 1,000 cycles after
-the pipelines have filled. The check takes one request a cycle, and the slice
-is held below that by its 64 response slots. At 766 requests per 1,000 cycles
-a slot is held about 83 cycles, of which about 53 are the memory latency and
-the pipeline (Whiting-FDP Specification, section 8.6). The rest is spent
-waiting to complete. A read response that misses the bypass costs a write and
-a read of the single-port data macros, which limits read completions to one
-in two cycles, and a completion without data may pass a read that waits for
-the macros in another destination queue.
+The one_slice run builds flits of two shapes in turn, two writes and five
+reads, then three writes, from eight sources of slice 0, each with a reserve
+of 8 and no pool. Memory is ready each cycle with a fixed latency of 40
+cycles, and ``tx_ready`` is 1. The testbench holds back a source while it has
+eight requests outstanding, counted from the cycle in which a request is
+placed in a flit until the flit that carries its completion has been received
+on ``tx_``. A request for which all eight sources are held back is left out of
+its flit, and an empty flit is not sent. The writes of a flit are placed
+before its reads, so a source freed by a completion goes to a write first, and
+reads are about 37% of the requests (281 read completions to 766 requests).
+The run counts over 1,000 cycles after the pipelines have filled.
+
+The check takes one request a cycle, and this run is held below that by the
+testbench's 64 outstanding requests, not by the slice. At 766 requests per
+1,000 cycles a request takes about 84 cycles from its flit to its completion
+on ``tx_``. A response slot is held for about 53 of them, the memory latency
+and the pipeline (Whiting-FDP Specification, section 8.6), so about 41 of the
+64 slots are in use. The rest is spent in the testbench's queue of up to four
+flits, on ``rx_`` and before the check, and between ``cpl_`` and the end of
+the egress flit. A read response that misses the bypass costs a write and a
+read of the single-port data macros, which limits read completions to one in
+two cycles, and a completion without data may pass a read that waits for the
+macros in another destination queue.
 
 11. Ordering and shared resources
 =================================
@@ -792,12 +805,12 @@ are therefore OVERLIMIT or UNMAPPED until software programs the tables.
 The APB side keeps working during a core reset. ``ID`` and ``STATUS`` read
 normally. ``STATUS.core_ready`` follows ``core_ready`` within three ``pclk``
 cycles, and because ``core_ready`` stays 0 for more than 1,024 cycles, the APB
-side sees each core reset. A core access that starts while
+side sees each core reset. A core access whose access phase starts while
 ``STATUS.core_ready`` is 0 completes with ``apb_pslverr`` after one wait state
 and has no effect. An access that is pending when the core enters reset, or
-that starts before ``STATUS.core_ready`` has fallen, completes with
-``apb_pslverr`` once ``STATUS.core_ready`` is 0, unless the core answered it
-first. In both cases the reset then clears what it wrote.
+whose access phase starts before ``STATUS.core_ready`` has fallen, completes
+with ``apb_pslverr`` once ``STATUS.core_ready`` is 0, unless the core answered
+it first. In both cases the reset then clears what it wrote.
 
 12.2 Epoch
 ----------
@@ -825,10 +838,10 @@ A core access in flight when ``presetn`` is asserted may or may not take
 effect, and software reads back what it wrote after an APB reset. An access
 that takes effect uses the address and data it was given, because the held
 request registers are not cleared by the reset. The first transfer after the
-release can complete at edge T+4. An access to ``ID`` or ``STATUS`` can start
-at once. A core access waits in its access phase, with ``apb_pready`` at 0,
-until the acknowledge of the previous access is low and the request has been
-low for five ``pclk`` cycles.
+release can complete at edge T+4 at the earliest. An access to ``ID`` or
+``STATUS`` can start at once. A core access waits in its access phase, with
+``apb_pready`` at 0, until the acknowledge of the previous access is low and
+the request has been low for five ``pclk`` cycles.
 
 12.4 Handshake recovery
 -----------------------
