@@ -269,16 +269,6 @@ route: build/fdp_slice/$(REV)/final.gds
 top: route
 	$(MAKE) --no-print-directory gds-fdp_top SLICE_VIEWS_FROM=final
 
-# Every level from RTL to GDS, then the sign-off command and the own checks.
-# A level that fails sign-off does not stop the other level or the checks,
-# and the target fails at the end.
-signoff: top
-	@status=0; \
-	signoff run signoff/fdp_slice.toml -D rev=$(REV) || status=1; \
-	signoff run signoff/fdp_top.toml -D rev=$(REV) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
 # Floorplan and scan targets on both placed levels
 check-floorplan: $(foreach level,$(LEVELS),build/$(level)/$(REV)/place.odb)
 	$(foreach level,$(LEVELS),$($(level)_RUN) DATABASE=$(CURDIR)/build/$(level)/$(REV)/place.odb openroad -no_splash -exit scripts/check_floorplan.tcl &&) true
@@ -387,6 +377,11 @@ CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 1800
 CELL_MODELS    = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# Revision that the own checks judge. At a1 they read the ECO's final
+# databases, the a1 sign-off's netlists and parasitics and the a1 slice's
+# views, and the constraints take a1's figures.
+CHECK_REV ?= $(REV)
+
 # Four-state simulation in Icarus
 # The clock gate is the kit's own model. FOURSTATE_RTL names another copy of
 # rtl/, such as a mutant under build/.
@@ -408,6 +403,26 @@ fourstate:
 
 .PHONY: fourstate
 
+# CTRL read across a core reset, in Icarus
+# The top's reset controller and APB block alone, because every trial waits
+# out the drain interval. CORE_RESET_READ_RTL names another copy of rtl/.
+CORE_RESET_READ_RTL ?= rtl
+CORE_RESET_READ_OUT ?= build/core_reset_read
+CORE_RESET_READ_SRC  = $(CORE_RESET_READ_RTL)/fdp_pkg.sv tests/fdp_core_reset_read_tb.sv \
+                       $(patsubst rtl/%,$(CORE_RESET_READ_RTL)/%,$(filter-out rtl/fdp_pkg.sv,$(call rtl_of,fdp_top))) \
+                       $(wildcard $(CORE_RESET_READ_RTL)/models/*.sv) $(CELL_MODELS)
+
+core-reset-read:
+	@mkdir -p $(CORE_RESET_READ_OUT)
+	iverilog -g2012 -o $(CORE_RESET_READ_OUT)/fdp_apb.vvp -s fdp_core_reset_read_tb $(CORE_RESET_READ_SRC) > $(CORE_RESET_READ_OUT)/compile.log 2>&1 \
+	  || { grep -v 'sorry: constant selects' $(CORE_RESET_READ_OUT)/compile.log | tail -20; exit 1; }
+	@status=0; timeout $(CHECK_TIMEOUT) vvp -n $(CORE_RESET_READ_OUT)/fdp_apb.vvp > $(CORE_RESET_READ_OUT)/run.log 2>&1 || status=$$?; \
+	grep -E '^(pass|FAIL|PASS|     )' $(CORE_RESET_READ_OUT)/run.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(CORE_RESET_READ_OUT)/run.log || grep -q '^FAIL' $(CORE_RESET_READ_OUT)/run.log; then \
+	  echo "FAIL: core reset read, exit status $$status, see $(CORE_RESET_READ_OUT)/run.log"; exit 1; fi
+
+.PHONY: core-reset-read
+
 # Cell mix of a level: SLVT share and hold-buffer area
 # The database is the level's final one unless CHECK_STAGE names another
 # stage, or CHECK_DATABASE another file.
@@ -415,7 +430,7 @@ CHECK_STAGE ?= final
 
 define cell_check_rules
 check-cells-$(1):
-	$$($(1)_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(REV)/$(CHECK_STAGE).odb) \
+	$$($(1)_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(CHECK_REV)/$(CHECK_STAGE).odb) \
 	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/check_cells.tcl
 
 .PHONY: check-cells-$(1)
@@ -436,9 +451,9 @@ check-cells:
 # read_liberty, with tests/asap7_gate_models.sv for what that leaves out.
 SCAN_TOP      ?= fdp_slice
 SCAN_CHAINS   ?= 4
-SCAN_OUT      ?= build/scan/$(SCAN_TOP)
+SCAN_OUT      ?= build/scan/$(CHECK_REV)/$(SCAN_TOP)
 SCAN_DATABASE ?=
-SCAN_NETLIST  ?= $(if $(SCAN_DATABASE),$(SCAN_OUT)/netlist.v,build/$(SCAN_TOP)/$(REV)/final.v)
+SCAN_NETLIST  ?= $(if $(SCAN_DATABASE),$(SCAN_OUT)/netlist.v,build/$(SCAN_TOP)/$(CHECK_REV)/final.v)
 SCAN_LIST     ?=
 SCAN_DEFINES   = -DFDP_SCAN_TOP=$(SCAN_TOP) -DFDP_SCAN_CHAINS=$(SCAN_CHAINS) $(if $(filter fdp_top,$(SCAN_TOP)),-DFDP_SCAN_PCLK)
 SCAN_MODELS    = tests/asap7_gate_models.sv build/scan/cells.v
@@ -455,6 +470,11 @@ $(SCAN_OUT)/netlist.v: $(SCAN_DATABASE)
 	@mkdir -p $(@D)
 	DATABASE=$(SCAN_DATABASE) NETLIST=$@ openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -20 $(@D)/netlist.log; exit 1; }
+
+# The sign-off command writes the extracted netlists, and make has no rule
+# for them. A missing one fails the check with this line.
+build/signoff/%/layout/final.v:
+	@echo "FAIL: $@ not found, the sign-off run of $* writes it"; exit 1
 
 scan-shift: build/scan/cells.v $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_OUT)
@@ -480,21 +500,21 @@ scan-shift: build/scan/cells.v $(SCAN_NETLIST)
 # Each mode and corner is a session of its own. The netlists and parasitics
 # are those that the sign-off runs of both levels extract. FLAT_SPEF empty
 # times the netlists without parasitics, as an estimate, which fails.
-FLAT_TOP_OUT       ?= build/signoff/fdp_top-$(REV)
-FLAT_SLICE_OUT     ?= build/signoff/fdp_slice-$(REV)
+FLAT_TOP_OUT       ?= build/signoff/fdp_top-$(CHECK_REV)
+FLAT_SLICE_OUT     ?= build/signoff/fdp_slice-$(CHECK_REV)
 FLAT_TOP_NETLIST   ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_OUT)/layout/final.v
 FLAT_SPEF          ?= yes
 FLAT_MODES         ?= func shift
 FLAT_CORNERS       ?= SS FF
-FLAT_OUT           ?= build/flat
+FLAT_OUT           ?= build/flat/$(CHECK_REV)
 FLAT_TIMEOUT       ?= 3600
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "flat timing: $$mode at $$corner"; \
-	  env MODE=$$mode CORNER=$$corner REPORT=$(FLAT_OUT) FLOW_HOME=$(FLOW_HOME) \
+	  env MODE=$$mode CORNER=$$corner REPORT=$(FLAT_OUT) FLOW_HOME=$(FLOW_HOME) FDP_REV=$(CHECK_REV) \
 	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	    TOP_SPEF=$(if $(FLAT_SPEF),$(FLAT_TOP_OUT)/parasitics/$$corner.spef) \
 	    SLICE_SPEF=$(if $(FLAT_SPEF),$(FLAT_SLICE_OUT)/parasitics/$$corner.spef) \
@@ -511,9 +531,10 @@ flat-timing:
 BLOCKS_fdp_top = fdp_slice
 
 define skew_rules
-skew-$(1): SKEW_SPEF ?= $(CURDIR)/build/signoff/$(1)-$(REV)/parasitics/SS.spef
+skew-$(1): SKEW_SPEF ?= $(CURDIR)/build/signoff/$(1)-$(CHECK_REV)/parasitics/SS.spef
 skew-$(1):
-	$$($(1)_RUN) DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(REV)/$(CHECK_STAGE).odb) \
+	$$($(1)_RUN) FDP_REV=$(CHECK_REV) SLICE_VIEWS=$(CURDIR)/build/fdp_slice/$(CHECK_REV) \
+	  DATABASE=$$(or $$(CHECK_DATABASE),$(CURDIR)/build/$(1)/$(CHECK_REV)/$(CHECK_STAGE).odb) \
 	  SPEF=$$(SKEW_SPEF) BLOCKS='$$(BLOCKS_$(1))' \
 	  timeout $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_splash -exit scripts/level_skew.tcl
 
@@ -524,10 +545,13 @@ $(foreach level,$(LEVELS),$(eval $(call skew_rules,$(level))))
 
 .PHONY: flat-timing
 
-# Every own check but the floorplan's, on the final views of both levels
+# Every own check but the floorplan's, on the final views of both levels at
+# CHECK_REV. The a1 ECO leaves registers and chains as they are and writes
+# no chain list, so the a1 slice is held to a0's.
 own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory core-reset-read || status=1; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_TOP=fdp_slice SCAN_CHAINS=4 SCAN_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  SCAN_LIST=build/fdp_slice/$(REV)/scan_chains.txt || status=1; \
@@ -659,6 +683,61 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call flop_check_rules,$(level))))
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+# Every level from RTL to GDS at a0 and through the ECO at a1, each judged
+# by the sign-off command and the own checks at its revision. The steps run
+# in turn and each ends with one line. A step runs even when an earlier one
+# failed, unless a step that builds its inputs failed, and then it fails
+# without running. The target fails at the end if any step failed.
+#
+# Every step is a make of its own that takes the slice's views from its final
+# database, as make top does. With the default, the ECO of the top would
+# rebuild the a0 top on the slice's global views.
+
+SIGNOFF_MAKE = $(MAKE) --no-print-directory SLICE_VIEWS_FROM=final
+
+# Sign-off command of one level at one revision, as signoff-LEVEL-REV
+SIGNOFF_RUNS = $(foreach rev,$(ECO_BASE) $(ECO_REV),$(foreach level,$(LEVELS),signoff-$(level)-$(rev)))
+
+$(SIGNOFF_RUNS): signoff-%:
+	signoff run signoff/$(firstword $(subst -, ,$*)).toml -D rev=$(lastword $(subst -, ,$*))
+
+# One step: its name, the steps that build its inputs, and its goals
+define signoff_step
+blocked=; for step in $(2); do case " $$failed " in *" $$step "*) blocked="$$blocked $$step";; esac; done; \
+if [ -n "$$blocked" ]; then \
+  echo "FAIL: $(1) not run, since$$blocked failed"; failed="$$failed $(1)"; \
+else \
+  start=$$(date +%s); code=0; $(SIGNOFF_MAKE) $(3) || code=$$?; took=$$(( $$(date +%s) - start )); \
+  if [ $$code -eq 0 ]; then echo "signoff: $(1) passed in $$took s"; \
+  else echo "FAIL: $(1), exit status $$code after $$took s"; failed="$$failed $(1)"; fi; \
+fi;
+endef
+
+# The line is marked recursive (+), so that make -n runs the steps' makes
+# dry and prints their commands.
+signoff:
+	+@failed=; \
+	$(call signoff_step,route,,route) \
+	$(call signoff_step,top,route,top) \
+	$(call signoff_step,signoff-fdp_slice-$(ECO_BASE),route,signoff-fdp_slice-$(ECO_BASE)) \
+	$(call signoff_step,signoff-fdp_top-$(ECO_BASE),top,signoff-fdp_top-$(ECO_BASE)) \
+	$(call signoff_step,own-checks-$(ECO_BASE),,own-checks CHECK_REV=$(ECO_BASE)) \
+	$(call signoff_step,eco-fdp_slice,route,eco-fdp_slice) \
+	$(call signoff_step,eco-views,eco-fdp_slice,eco-views) \
+	$(call signoff_step,check-flops-fdp_slice,eco-fdp_slice,check-flops-fdp_slice) \
+	$(call signoff_step,signoff-fdp_slice-$(ECO_REV),eco-fdp_slice,signoff-fdp_slice-$(ECO_REV)) \
+	$(call signoff_step,eco-fdp_top,top eco-views,eco-fdp_top) \
+	$(call signoff_step,check-flops-fdp_top,eco-fdp_top,check-flops-fdp_top) \
+	$(call signoff_step,signoff-fdp_top-$(ECO_REV),eco-fdp_top,signoff-fdp_top-$(ECO_REV)) \
+	$(call signoff_step,own-checks-$(ECO_REV),,own-checks CHECK_REV=$(ECO_REV)) \
+	if [ -n "$$failed" ]; then echo "FAIL: signoff, failed steps:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+.PHONY: $(SIGNOFF_RUNS)
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 # Views, parasitics, constraints and timing reports of both revisions, each
@@ -678,9 +757,9 @@ HANDOFF_VIEW_TT = typ
 HANDOFF_VIEW_FF = fast
 
 # The a0 databases have rules only while REV is a0
-ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff% signoff,$(MAKECMDGOALS)),)
 ifneq ($(REV),$(ECO_BASE))
-$(error make handoff builds both revisions and needs REV=$(ECO_BASE), not $(REV))
+$(error make handoff and make signoff build both revisions and need REV=$(ECO_BASE), not $(REV))
 endif
 endif
 

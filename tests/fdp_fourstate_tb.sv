@@ -198,11 +198,12 @@ module fdp_fourstate_tb;
   // ==========================================================================
   // Link egress and memory neighbours
   // ==========================================================================
-  bit traffic = 1'b0;
+  bit traffic     = 1'b0;
+  bit slice_phase = 1'b0;
 
   always @(posedge clk) begin
-    tx_ready   <= ($urandom_range(3) != 0);
-    mreq_ready <= ($urandom_range(7) != 0);
+    tx_ready   <= slice_phase || ($urandom_range(3) != 0);
+    mreq_ready <= slice_phase || ($urandom_range(7) != 0);
   end
 
   function automatic logic [511:0] random_beat();
@@ -218,9 +219,14 @@ module fdp_fourstate_tb;
   int          response_due [$];
   logic [9:0]  response_tag [$];
   bit          stray = 1'b0;
+  logic        answer_err  [FDP_SLICES];
+  logic [511:0] answer_data [FDP_SLICES];
 
   always @(posedge clk) begin
-    bit busy;
+    bit           busy;
+    logic [9:0]   tag;
+    logic         error;
+    logic [511:0] data;
 
     if (mreq_valid === 1'b1 && mreq_ready) begin
       response_tag.push_back(mreq_tag);
@@ -236,11 +242,16 @@ module fdp_fourstate_tb;
       mrsp_data  <= 'x;
       if (response_due.size() > 0 && response_due[0] <= core_cycle) begin
         void'(response_due.pop_front());
+        tag = response_tag.pop_front();
         mrsp_valid <= 1'b1;
-        mrsp_tag   <= response_tag.pop_front();
+        mrsp_tag   <= tag;
         mrsp_write <= $urandom_range(1);
-        mrsp_err   <= ($urandom_range(15) == 0);
-        mrsp_data  <= random_beat();
+        error = ($urandom_range(15) == 0);
+        data  = random_beat();
+        mrsp_err   <= error;
+        mrsp_data  <= data;
+        answer_err[tag[7:6]]  = error;
+        answer_data[tag[7:6]] = data;
       end else if (stray && $urandom_range(7) == 0) begin
         mrsp_valid <= 1'b1;
         mrsp_tag   <= 10'($urandom());
@@ -312,7 +323,7 @@ module fdp_fourstate_tb;
       rx_sof   <= 'x;
       rx_data  <= 'x;
     end
-    if (traffic && (!rx_valid || rx_ready === 1'b1) && $urandom_range(3) != 0) begin
+    if ((traffic || beat_index < 4) && (!rx_valid || rx_ready === 1'b1) && $urandom_range(3) != 0) begin
       if (beat_index >= 4) begin
         build_flit();
         beat_index = 0;
@@ -389,6 +400,147 @@ module fdp_fourstate_tb;
   endtask
 
   // ==========================================================================
+  // One read from each slice
+  // ==========================================================================
+  // After power-on, with no other traffic and both neighbours ready, one flit
+  // carries a read from source s of slice s in slot 4+s, so that all four are
+  // taken with beat 1. Each must be issued on mreq_ and complete on tx_ with
+  // its memory response's status and data.
+  localparam logic [15:0] SliceTag     = 16'h5A00;
+  localparam logic [39:0] SliceAddress = 40'd3;
+
+  // Limits from the edge that takes beat 1. A request reaches mreq_ within
+  // 10 cycles uncontended (Interface, section 10), and the slices are granted
+  // one a cycle (Interface, section 6). A response slot is held about 83
+  // cycles at full load with a memory of 40 cycles, the longest that this
+  // model takes (Interface, section 10), and the four completions fill two
+  // flits of four beats.
+  localparam int IssueLimit      = 10 + 3;
+  localparam int CompletionLimit = IssueLimit + 83 + 8;
+
+  int    slice_taken = -1;
+  int    slice_issued    [FDP_SLICES];
+  int    slice_completed [FDP_SLICES];
+  string slice_fault     [FDP_SLICES];
+  int    stray_completions = 0;
+
+  initial begin
+    for (int slice = 0; slice < FDP_SLICES; slice++) begin
+      slice_issued[slice]    = -1;
+      slice_completed[slice] = -1;
+      slice_fault[slice]     = "";
+    end
+  end
+
+  function automatic void note_fault(int slice, string fault);
+    if (slice_fault[slice] == "") begin
+      slice_fault[slice] = fault;
+    end
+  endfunction
+
+  // Issue on mreq_
+  always @(posedge clk) begin
+    int slice;
+    if (slice_phase && mreq_valid === 1'b1) begin
+      slice = mreq_tag[7:6];
+      if (slice_issued[slice] < 0) begin
+        slice_issued[slice] = core_cycle + 1;
+        if (mreq_tag[9:8] !== 2'd1 || mreq_write !== 1'b0 || mreq_addr !== SliceAddress + 40'(slice) ||
+            mreq_data !== '0) begin
+          note_fault(slice, $sformatf("issued as tag 0x%03h, write %b, address 0x%010h", mreq_tag, mreq_write,
+                                      mreq_addr));
+        end
+      end
+    end
+  end
+
+  // Completions on tx_, checked a flit at a time
+  logic [127:0] tx_slot [16];
+  int           tx_beat = 0;
+
+  function automatic void check_flit(int edge_number);
+    logic [1:0]   kind;
+    logic [127:0] header;
+    logic [127:0] expected;
+    int           slice;
+    for (int slot = 1; slot < 16; slot++) begin
+      kind   = tx_slot[0][2*slot +: 2];
+      header = tx_slot[slot];
+      if (kind == KIND_HEADER) begin
+        slice = header[5:4];
+        if (header[3:0] !== OP_COMPLETION || header[15:6] !== '0 || header[31:16] !== SliceTag + 16'(slice)) begin
+          stray_completions++;
+        end else begin
+          if (slice_completed[slice] >= 0) begin
+            note_fault(slice, "completed twice");
+          end
+          slice_completed[slice] = edge_number;
+          expected = {91'b0, 1'b1, 1'b1, answer_err[slice] ? ST_MEMERR : ST_OK, SliceTag + 16'(slice), 12'(slice),
+                      OP_COMPLETION};
+          if (header !== expected) begin
+            note_fault(slice, $sformatf("completion header 0x%032h, expected 0x%032h", header, expected));
+          end else if (slot > 11 || {tx_slot[slot+4], tx_slot[slot+3], tx_slot[slot+2], tx_slot[slot+1]} !==
+                       answer_data[slice]) begin
+            note_fault(slice, "completion data differs from the memory response");
+          end
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (tx_valid === 1'b1 && tx_ready) begin
+      if (tx_sof === 1'b1) begin
+        tx_beat = 0;
+      end
+      for (int index = 0; index < 4; index++) begin
+        tx_slot[4*tx_beat + index] = tx_data[128*index +: 128];
+      end
+      tx_beat++;
+      if (tx_beat == 4) begin
+        if (slice_phase) begin
+          check_flit(core_cycle + 1);
+        end
+        tx_beat = 0;
+      end
+    end
+  end
+
+  task automatic slice_requests();
+    logic [127:0] slots [16];
+    bit           done;
+
+    slice_phase = 1'b1;
+    for (int index = 0; index < 16; index++) begin
+      slots[index] = '0;
+    end
+    for (int slice = 0; slice < FDP_SLICES; slice++) begin
+      slots[4 + slice]             = {56'b0, SliceAddress + 40'(slice), SliceTag + 16'(slice), 12'(slice), OP_READ};
+      slots[0][2*(4 + slice) +: 2] = KIND_HEADER;
+    end
+    for (int beat = 0; beat < 4; beat++) begin
+      flit_beat[beat] = {slots[4*beat+3], slots[4*beat+2], slots[4*beat+1], slots[4*beat]};
+    end
+    @(negedge clk);
+    beat_index = 0;
+
+    while (beat_index < 2) begin
+      @(negedge clk);
+    end
+    slice_taken = core_cycle;
+
+    do begin
+      @(negedge clk);
+      done = 1'b1;
+      for (int slice = 0; slice < FDP_SLICES; slice++) begin
+        done &= (slice_completed[slice] >= 0);
+      end
+    end while (!done && core_cycle < slice_taken + CompletionLimit);
+    repeat (8) @(negedge clk);
+    slice_phase = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   int completions = 0;
@@ -413,8 +565,9 @@ module fdp_fourstate_tb;
     #10.3;
     rst_n = 1'b1;
     wait_core_ready();
-    traffic = 1'b1;
     program_sources();
+    slice_requests();
+    traffic = 1'b1;
     repeat (traffic_cycles) @(posedge clk);
 
     // Core reset alone, in mid-traffic
@@ -459,7 +612,9 @@ module fdp_fourstate_tb;
   // Report
   // ==========================================================================
   function automatic void report();
-    int failures;
+    int    failures;
+    string issued;
+    string completed;
     failures = 0;
     for (int index = 0; index < Targets; index++) begin
       if (checked[index] == 0 || unknown[index] != 0) begin
@@ -472,6 +627,32 @@ module fdp_fourstate_tb;
       end else begin
         $display("pass %-48s known on all %0d cycles", target_name[index], checked[index]);
       end
+    end
+    for (int slice = 0; slice < FDP_SLICES; slice++) begin
+      if (slice_issued[slice] < 0 || slice_issued[slice] > slice_taken + IssueLimit || slice_completed[slice] < 0 ||
+          slice_completed[slice] > slice_taken + CompletionLimit || slice_fault[slice] != "") begin
+        failures++;
+        issued    = "never issued";
+        completed = "never completed";
+        if (slice_issued[slice] >= 0) begin
+          issued = $sformatf("issued after %0d cycles", slice_issued[slice] - slice_taken);
+        end
+        if (slice_completed[slice] >= 0) begin
+          completed = $sformatf("completed after %0d", slice_completed[slice] - slice_taken);
+        end
+        if (slice_fault[slice] != "") begin
+          completed = {completed, ", ", slice_fault[slice]};
+        end
+        $display("FAIL %-48s %s, %s, limits %0d and %0d cycles", $sformatf("read of slice %0d", slice), issued,
+                 completed, IssueLimit, CompletionLimit);
+      end else begin
+        $display("pass %-48s issued after %0d cycles, completed after %0d", $sformatf("read of slice %0d", slice),
+                 slice_issued[slice] - slice_taken, slice_completed[slice] - slice_taken);
+      end
+    end
+    if (stray_completions != 0) begin
+      failures++;
+      $display("FAIL %-48s %0d", "completions of no slice read", stray_completions);
     end
     $display("     %0d requests on mreq_, %0d beats on tx_, %0d core cycles", requests, completions, core_cycle);
     if (failures != 0) begin

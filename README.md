@@ -61,7 +61,7 @@ Targets against measured results:
 |---|---|---|---|
 | Requests on `mreq_` in the workload | at least 950 per 1,000 cycles | 1,000 | bench run `workload` |
 | Ingress slot to `mreq_` | at most 10 cycles | 10 | bench run `latency` |
-| One slice alone | stated | 766 requests, 281 read completions per 1,000 cycles | bench run `one_slice` |
+| One slice alone, eight sources held back at eight outstanding | stated | 766 requests (37% reads), 281 read completions per 1,000 cycles | bench run `one_slice` |
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 30 sign-off at both levels |
 | Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 30 sign-off at both levels |
 | Core clock, slice | 1.0 GHz at SS with OCV | +11.1 ps setup on extracted parasitics | run 15b sign-off (met) |
@@ -147,7 +147,7 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 | `make place` | Both levels from RTL through placement, with cell counts, timing reports and pictures under `build/` |
 | `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (RTL to GDS took 59 minutes on eight threads in run 42, 34 of them in the detailed route) |
 | `make top` | `make route`, then the top with its corridor plan through scan chains, clock tree, global and detailed route (up to 30 rounds), fill, final database and GDS on the routed slice's views (global placement to the end of global route took 3.1 hours on six threads in run 44, most of it in the repair on global routes; the detailed route with the plan has not been timed) |
-| `make signoff` | `make top`, then the sign-off command on both levels and the own checks; fails at the end if any of them failed |
+| `make signoff` | `make top`, then each level's a1 ECO on its a0 database (with the slice's a1 views) and its flop check, the sign-off command on both levels at a0 and at a1, and the own checks at each revision. Every step runs and ends with one line, a step whose inputs did not build fails without running, and the target fails at the end if any step failed |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (run on the slice's a0 database; the others wait for their final databases) |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
 | `make own-checks` | The project's own checks on the final views: four-state reset simulation, SLVT and hold-buffer share, scan shift through every chain, and clock skew and flat timing across the levels (`make fourstate`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
