@@ -6,9 +6,19 @@
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-# Scan shift holds the test and scan enables high
+# Test mode
+# Shift holds the test enable high
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# Scan enable
+# Shift holds scan_en high on the scan flops' SE pins and not at the port,
+# because OpenSTA passes no clock edge through an ICG whose SE pin is held at
+# 1, which would leave every gated register without a clock. A netlist from
+# before scan insertion has no scan flops, and nothing is held there.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+if {[llength $scan_enables] > 0} {
+  set_case_analysis 1 $scan_enables
+}
 
 source [file join [file dirname [info script]] fdp_top_common.sdc]
 
@@ -25,6 +35,14 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # bypass. The tester holds the APB reset steady through a whole test, so that
 # path is bounded by the shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports apb_pready]
+
+# Scan enable port
+# The port still reaches the clock gates' SE pins. It is steady through a
+# shift and changes only for capture, so it is bounded by the shift period
+# and its hold is not checked.
+set_input_delay -clock clk 0 [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # Scan ports
 # Chains 0 to 18 shift on clk and chain 19 on pclk. The tester keeps half the

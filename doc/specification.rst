@@ -233,6 +233,14 @@ Mode       ``test_mode``    ``scan_en``    Use
 ``shift``  1                1              scan shift through all chains
 =========  ===============  =============  ====================================
 
+The ``shift`` constraints hold ``test_mode`` at 1 at its pin, and
+``scan_en`` at 1 on the SE pins of the scan flops rather than at its pin.
+OpenSTA passes no clock edge through an ICG whose SE pin is held at 1, so the
+clock gates' test enable is left free and every gated register keeps its
+clock. ``scan_en`` still reaches the clock gates, and it is bounded there by a
+maximum delay of one shift period (10 ns) with its hold check removed,
+because it changes only for capture.
+
 The only clock-domain crossings are the APB handshake in both directions, the
 ``STATUS`` fields that go with it, and the two reset inputs. The handshake is a
 four-phase request and acknowledge. The request level is launched on ``pclk``
@@ -240,7 +248,11 @@ and passes a two-flop ``fdp_sync`` into ``clk``. The acknowledge returns the
 same way into ``pclk``. The address, write data and write flag are held in
 ``pclk`` registers from before the request rises until the acknowledge is
 seen, and the read data and error are held in ``clk`` registers until the
-request falls. These held paths are bounded by a maximum delay of one core
+request falls. A core reset does not start a request again that is high
+while the core is in reset, so an answer that the APB side may still be
+taking stays in place, and the APB side ends the access with an error once
+it sees ``core_ready`` low, unless it took the answer first. These held
+paths are bounded by a maximum delay of one core
 period (1.0 ns) with their hold check removed, because the synchroniser gives
 them at least two cycles of the capturing clock. ``core_ready`` and the epoch
 reach ``pclk`` through ``fdp_sync``, one bit at a time. The epoch is

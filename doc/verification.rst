@@ -25,7 +25,7 @@ Run                Covers
 =================  ===========================================================
 ``workload``       Flits back to back with reads and writes in equal numbers from sources in all four slices, all permitted, memory ready each cycle at a fixed 40-cycle latency, ``tx_ready`` at 1. Prints ``FIGURE mreq_per_kcycle N``, which must be at least 950, and writes the activity used for power. Measured 1,000.
 ``latency``        Isolated requests from each slice and from each slot position of a flit. Prints ``FIGURE ingress_latency_cycles N``, which must be at most 10. Measured 10.
-``one_slice``      The workload mix from eight sources of one slice, reserve 8 each. Prints ``FIGURE one_slice_mreq_per_kcycle N`` and ``FIGURE one_slice_read_cpl_per_kcycle N``, which Whiting-FDP Interface, section 10, states. Measured 766 and 281.
+``one_slice``      Two flit shapes in turn (two writes and five reads, then three writes) from eight sources of one slice, reserve 8 each, each source held back while it has eight requests outstanding. Prints ``FIGURE one_slice_mreq_per_kcycle N`` and ``FIGURE one_slice_read_cpl_per_kcycle N``, which Whiting-FDP Interface, section 10, states. Measured 766 and 281.
 ``flood``          One source at its credit limit sends each cycle to a slice while another source's completions return. The second source must never get OVERLIMIT with reserve left.
 ``outcomes``       Each status and its priority, the source window, the region decode for several values of ``REGION_SHIFT`` with address bits above the region field, malformed headers and framing, and the completion and data layout.
 ``credits``        The reserve and pool rule with ``pool_held``, ``pool_used`` against ``POOL_SIZE``, releases of charged completions only, the ``CREDIT`` read fields, reserves and pool size reprogrammed with charges outstanding, and all 64 slots of each slice filled (exactly 64 requests reach ``mreq_``), completed with MEMERR in two rounds and reused with good data.
@@ -378,12 +378,11 @@ slice's constraints give them. It reports the following.
 - The worst setup and hold slack of paths through the slices' ports, and of
   all paths.
 
-OpenSTA passes no clock edge through a clock gate whose test enable is held
-at 1, so in ``shift`` the check lifts the case analysis of ``scan_en`` and
-times the shift and functional paths together at the shift period. Without
-that, 11,042 of the slice's 12,476 flops had no clock arrival. A flop whose
-arrival cannot be read fails the skew lines. A run without parasitics fails,
-and its figures are estimates only.
+The constraints are timed as committed. In ``shift`` they hold ``scan_en``
+at 1 on the scan flops' SE pins and leave the clock gates' test enable free
+(Whiting-FDP Specification, section 4.1), so the gated flops keep their
+clock arrival. A flop whose arrival cannot be read fails the skew lines. A
+run without parasitics fails, and its figures are estimates only.
 
 ``scripts/level_skew.tcl`` reports the same skew lines for one level from its
 final database in OpenROAD. The flat check was seen to fail with a missing

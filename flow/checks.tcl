@@ -20,18 +20,6 @@ foreach line [split $messages "\n"] {
   }
 }
 
-# Clock gates in shift
-# OpenSTA passes no rising edge through an ICG whose SE pin is held at 1, so
-# with scan_en held at the port every register behind a clock gate would read
-# as unclocked. In shift the constant is moved from the port to the scan
-# flops' SE pins, where it selects the scan path, and the gates stay timed.
-if {$mode eq "shift"} {
-  set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $scan_enables
-  set_input_delay -clock clk 0 [get_ports scan_en]
-}
-
 # Unconstrained items. The scan inputs of the flops stay open until the
 # chains are stitched, so they are left out here.
 tee -variable messages -quiet {check_setup -verbose}

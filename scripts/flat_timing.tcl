@@ -88,13 +88,6 @@ if {$extracted} {
 set ::clock_tree_built 1
 read_sdc [file join $script_dir .. constraints fdp_top_$mode.sdc]
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-# which leaves every gated flop without a clock in shift. scan_en is left free
-# there, so shift and functional paths are timed together at the shift period.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # The port loads that the constraints set are timed wrongly until the SPEF is
 # read again after them.
 if {$extracted} {

@@ -26,14 +26,6 @@ if {[info exists ::env(SDC_OUT)]} {
   write_sdc -no_timestamp $::env(SDC_OUT)
 }
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is
-# held at 1, which would leave every gated register untimed in shift. The
-# case analysis on scan_en is taken off after the SDC is written, so that
-# shift and functional paths are timed together at the shift period.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Reports
 proc captured {command} {
   sta::redirect_string_begin

@@ -91,7 +91,7 @@ reason = "held in pclk registers from before the request rises until the acknowl
 scheme = "qualified"
 from = ["u_apb.u_master.answer_rdata", "u_apb.u_master.answer_error"]
 to = ["u_apb.u_slave.apb_prdata", "u_apb.u_slave.apb_pslverr"]
-reason = "held in clk registers until the request falls, and loaded in pclk by the synchronised acknowledge"
+reason = "held in clk registers until the request falls, also across a core reset, which does not start a request again that is high through it, and loaded in pclk by the synchronised acknowledge"
 
 [[crossing]]
 scheme = "other"
