@@ -155,15 +155,16 @@ proc pin_x {iterm} {
 }
 
 # Buffers every repeater_step from x_from to x_to on row y, driven from net
-# and named after prefix; returns the net of the last buffer
-proc repeated_line {net x_from x_to {prefix slice_clock} {y ""}} {
+# and named after prefix, with one at x_from too unless first is 1; returns
+# the net of the last buffer
+proc repeated_line {net x_from x_to {prefix slice_clock} {y ""} {first 1}} {
   global block buffer_master repeater_step branch_y branch_count
   if {$y eq ""} {
     set y $branch_y
   }
   set length [expr {abs($x_to - $x_from)}]
   set steps [expr {max(1, int(ceil(double($length) / $repeater_step)))}]
-  for {set step 1} {$step <= $steps} {incr step} {
+  for {set step $first} {$step <= $steps} {incr step} {
     set x [expr {$x_from + ($x_to - $x_from) * $step / $steps}]
     set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_$branch_count]
     [$buffer findITerm A] connect $net
@@ -178,12 +179,31 @@ proc repeated_line {net x_from x_to {prefix slice_clock} {y ""}} {
 }
 
 set root_x [expr {([[$clock_port getBBox] xMin] + [[$clock_port getBBox] xMax]) / 2}]
+
+# Branch heads
+# Every branch starts with a buffer below the clock pin, so that the pin's
+# net stays short. Without heads it ran to the first repeater of each line
+# and to the register tree's root, up to 112 um below the pin, and gave
+# them 239 to 278 ps of slew on placement estimates.
+set register_head [odb::dbInst_create $block $buffer_master registers_clock_head]
+set register_net [odb::dbNet_create $block registers_clock_head_net]
+$register_net setSigType CLOCK
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $register_net
+  }
+}
+[$register_head findITerm A] connect $clock_port_net
+[$register_head findITerm Y] connect $register_net
+$register_head setLocation [expr {$root_x - [$buffer_master getWidth] / 2}] $branch_y
+$register_head setPlacementStatus PLACED
 set by_x [lsort -integer -index 0 [lmap pin $slice_clocks {list [pin_x $pin] $pin}]]
 foreach {outer inner} [concat [lrange $by_x 0 1] [lreverse [lrange $by_x 2 3]]] {
   lassign $outer outer_x outer_pin
   lassign $inner inner_x inner_pin
   set middle [expr {($outer_x + $inner_x) / 2}]
-  set trunk [repeated_line $clock_port_net $root_x $middle]
+  set trunk [repeated_line $clock_port_net $root_x $middle slice_clock "" 0]
   $outer_pin connect [repeated_line $trunk $middle $outer_x]
   $inner_pin connect [repeated_line $trunk $middle $inner_x]
 }
@@ -203,7 +223,7 @@ dict for {slice pins} $stage_clocks {
   }
   set stage_x [expr {$x_sum / [llength $pins]}]
   set stage_y [expr {$y_sum / [llength $pins]}]
-  set line [repeated_line $clock_port_net $root_x $stage_x stage${slice}_clock $stage_y]
+  set line [repeated_line $clock_port_net $root_x $stage_x stage${slice}_clock $stage_y 0]
   set leaf [odb::dbInst_create $block $buffer_master stage${slice}_clock_leaf]
   [$leaf findITerm A] connect $line
   set leaf_net [odb::dbNet_create $block stage${slice}_clock_leaf_net]
@@ -417,6 +437,29 @@ for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
 }
 utl::report "$delay_count delay buffers in all"
+
+# Root buffer
+# The port's drive is a BUFx4 (the constraints' driving cell), which is weak
+# for the seven branch heads. A BUFx16f beside the pin takes every load of
+# the pin's net. It adds the same delay to every branch, so the balance
+# holds.
+set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set root_buffer [odb::dbInst_create $block $root_master clock_root_buffer]
+set root_net [odb::dbNet_create $block clock_root_net]
+$root_net setSigType CLOCK
+foreach iterm [$clock_port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+[$root_buffer findITerm A] connect $clock_port_net
+[$root_buffer findITerm Y] connect $root_net
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+$root_buffer setLocation [expr {$root_x - [$root_master getWidth] / 2}] [expr {[$core yMax] - 2 * $row_height}]
+$root_buffer setPlacementStatus PLACED
+
 detailed_placement
 estimate_parasitics -placement
 

@@ -120,6 +120,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt
 
+# Slew on the routes of the timing repair
+# The setup repair's buffers and resized drivers are routed again after it,
+# and 1,610 data pins were over 90 ps on those routes with no slew pass
+# after them (run 44). Slew and capacitance are repaired once more, and only
+# their changes are routed.
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_slew.rpt
+
 # Antennas
 # The kit's technology LEF has no antenna rules and its libraries no diode,
 # so the check stands in for repair.
