@@ -149,7 +149,12 @@ Pin                 ``func``        ``shift``       Notes
 
 With ``test_mode`` at 1 the resets act directly, and ``rst_n`` and ``presetn``
 must be held at 1 during shift. The scan ports carry 5 ns of input and output
-delay in ``shift``.
+delay in ``shift``. The ``shift`` constraints hold ``scan_en`` at 1 on the
+scan flops' SE pins, so that the clock gates keep passing the clock in
+timing, and bound the ``scan_en`` pin by a maximum delay of 10 ns with no
+hold check, since it changes only between shift and capture. A chip-level
+SDC that holds ``scan_en`` at its pin leaves every gated register without a
+clock in OpenSTA.
 
 7. Placement
 ============

@@ -351,8 +351,44 @@ does. The IR check's worst nodes are
 again beside the egress buffer, VDD in the row above it and VSS west of
 its western banks, with the standard cells at the default activity.
 
-9. Not checked
-==============
+9. Mended top RTL and runs 45 and 46
+=====================================
+
+The four-state simulation now also sends one read from each slice after
+reset and fails unless each is issued on ``mreq_`` within 13 cycles and
+completes on ``tx_`` within 104. ``make core-reset-read`` reads ``CTRL``
+(written with 0x1403) while a core reset alone lands at each of 37 ``clk``
+edges around the acknowledge, at five ``pclk`` phases (0.02 to 0.77 ns), and
+asserts that the master's answer registers hold from the acknowledge until
+the request falls. On the RTL of commit bbf6642::
+
+    pass read of slice 2                              issued after 12 cycles, completed after 68
+    pass read of slice 3                              issued after 13 cycles, completed after 68
+    PASS: fdp_top four-state, 12 targets met
+    pass read returns CTRL or an error                all 190 reads, up to 5 wait states
+    pass answer held while the APB side can take it   no change in 355 acknowledged accesses
+    PASS: core reset under a CTRL read, 190 reads
+
+On the RTL of commit f302247 both fail, as they should::
+
+    FAIL read of slice 2  never issued, never completed, limits 13 and 104 cycles
+    FAIL: fdp_top four-state, 2 targets missed
+    FAIL answer held ... 125 changes
+    FAIL: core reset under a CTRL read, 1 checks missed
+
+On the old RTL the APB side took the reloaded error answer whole in every
+trial, so only the assertion saw the hazard in this zero-delay simulation.
+
+On run 45's slice (a0) and run 46's (a1), ``check-cells-fdp_slice`` passes
+with SLVT at 12.2% at both revisions and hold buffers at 4.12% and 4.11%
+of the cell area, ``skew-fdp_slice`` gives 44.2 ps over 12,473 flops (31.9
+ps on setup paths, 26.8 ps on hold paths), and the scan shift passes
+through the four chains of the a0 netlist. Flat timing and the top's
+checks were not run, since the top has no routed database on the mended
+RTL.
+
+10. Not checked
+===============
 
 The count of instances that the a1 ECO adds, resizes or moves is not
 written. The four-state simulation covers the RTL only, in ``func``.

@@ -17,42 +17,44 @@ SRAMs. The specification is in `doc/` (start with `doc/specification.rst` and
 The design is **not signed off** as a whole. The figures below come from the
 runs named with them, at the commits given in their records.
 
-- `fdp_slice` a0 is signed off. Run 15b, rebuilt from RTL on the scripts of
-  commit 52e860f with the final stage of commit 4d7d75a, gives SIGNOFF PASS
-  (28 checks, setup +11.1 ps at SS, hold +7.8 ps at FF, no data pin over
-  90 ps, IR drop 0.62%, DRC, LVS and routing clean), its own checks pass,
-  and its figures are in `runs/signoff.csv`. Run 42 rebuilt it from RTL on
-  an empty build folder at commit 475467e in 59 minutes, with the same
-  figures and SIGNOFF PASS again. Its hand-off views and timing reports
-  (`make handoff-a0-fdp_slice`) were built from run 15b's database.
-- `fdp_slice` a1 is not signed off. The ECO of run 43 (commit 9e5a221)
-  changed 582 cells, 0.852% of a0's 68,320 (the frozen check's figure),
-  routed its changed nets with no marker beside a0's wires, and on its
-  database the sign-off command passes setup (+4.0 ps at SS), hold
-  (+2.0 ps at FF with 10 ps of uncertainty), routing, DRC, LVS, the grid,
-  power and IR drop (0.65%). It fails on 42 data pins over 70 ps in the
-  per-source counters (worst 104.5 ps) and on the RTL comparison, whose
-  cause has not been found while equivalence with the synthesis netlist
-  passes. The full run judged the database before the drive step was kept
-  off registers (commit e50f023); the frozen, timing and slew checks were
-  repeated after it with the same figures. The details are in
-  `runs/43_slice_a1_eco.rst`.
+- `fdp_slice` a0 is signed off. Run 45 rebuilt it from RTL on an empty
+  build folder (scripts of commit bbf6642, shift constraints of commit
+  ab947b6) and `signoff run signoff/fdp_slice.toml --record` gives SIGNOFF
+  PASS (28 checks, setup +11.1 ps at SS, hold +7.8 ps at FF in both modes,
+  no data pin over 90 ps, IR drop 0.62%, DRC, LVS and routing clean), with
+  scan shift now timed through the clock gates. Its figures are in
+  `runs/signoff.csv`, and run 15b's own checks (cell mix, skew, scan
+  shift) pass again on it. Its hand-off views and timing reports (`make
+  handoff-a0-fdp_slice`) were built from run 15b's database, before the
+  shift constraints changed.
+- `fdp_slice` a1 is not signed off. Its ECO (run 46, commit ab947b6)
+  added 488 cells, resized 79 and moved 15, 0.852% of a0's 68,320 (the
+  frozen check's figures). On its database the sign-off command passes
+  27 checks, among them setup (+4.0 ps at SS), hold (+2.0 ps at FF with
+  10 ps of uncertainty, func and shift), equivalence, routing, DRC, LVS,
+  the grid and IR drop, and the RTL comparison's seven items; the
+  comparison and the record failed only on their pending rows, which are
+  removed. It fails on 42 data pins over 70 ps in the per-source counters
+  (worst 104.5 ps), which stand in `signoff/pending`. The flop check
+  passes and the a1 views were written (`runs/46_slice_a1_shift.rst`).
 - `fdp_top` is not signed off and has not been routed in detail since its
   bus plan. Its last routed database is run 31's (commit 22114db), whose
-  misses stand in `signoff/pending`. Runs 38 and 39 removed the overflow of
-  its global route, and run 44 (commit 9e5a221) repaired on those global
-  routes in 9,755 s: no overflow, setup -0.9 ps at SS on one endpoint,
-  hold +10.0 ps at FF, and 1,610 data pins over 90 ps that the setup
-  repair's new routes left (`runs/44_top_route_repair.rst`). Its top grid
-  lays M7 and M8 over each slice from the slice's own outline (commit
-  e24c541), which gave 0.94% at the slices on a re-gridded placed top with
-  estimated wires, not yet on a routed top. The top's a1 ECO has not been
-  run.
+  misses stand in `signoff/pending`. Its RTL changed in commit bbf6642
+  (see RTL freeze), and run 47 took it on that RTL from synthesis to the
+  clock tree, where each clock branch now starts below the clock pin and
+  the branch heads' slew fell from up to 277.6 ps to 36.1 ps on placement
+  estimates (setup +2.8 ps, hold +4.9 ps after the stage). Run 44 (commit
+  9e5a221) had repaired on the earlier RTL's global routes with no
+  overflow, setup -0.9 ps and hold +10.0 ps, leaving 1,610 data pins over
+  90 ps; the global route stage now repairs slew once more after its
+  timing repair, which has not been run yet. The top's shift-mode timing
+  on extracted wires and its a1 ECO wait for a routed top.
 
 Bench, coverage and mutant figures come from run 30's sign-off at commit
-32e364e and from the slice's sign-offs of runs 15b, 42 and 43. CI passed
-from a fresh clone of commit 9e5a221 with an empty home in 1,154 s on 6
-cores beside other runs.
+32e364e, from the slice's sign-offs of runs 45 and 46, and for the top's
+mended RTL from `signoff run signoff/fdp_top.toml --only
+lock,design,bench,coverage,mutants` at commit bbf6642 (all five pass).
+The own four-state check and `make core-reset-read` pass on that RTL.
 `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
@@ -62,31 +64,41 @@ Targets against measured results:
 | Requests on `mreq_` in the workload | at least 950 per 1,000 cycles | 1,000 | bench run `workload` |
 | Ingress slot to `mreq_` | at most 10 cycles | 10 | bench run `latency` |
 | One slice alone, eight sources held back at eight outstanding | stated | 766 requests (37% reads), 281 read completions per 1,000 cycles | bench run `one_slice` |
-| Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 30 sign-off at both levels |
-| Mutants | 26 of 30 and 14 of 20 | top 29 and 16, slice 28 and 18 | run 30 sign-off at both levels |
-| Core clock, slice | 1.0 GHz at SS with OCV | +11.1 ps setup on extracted parasitics | run 15b sign-off (met) |
+| Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 45 sign-off; the top's RTL checks at commit bbf6642 |
+| Mutants | 26 of 30 and 14 of 20 | top 28 and 16, slice 28 and 18 | the top's RTL checks at commit bbf6642; run 45 sign-off |
+| Core clock, slice | 1.0 GHz at SS with OCV | +11.1 ps setup on extracted parasitics; shift +9,011.1 ps at its 10 ns period | run 45 sign-off (met) |
 | Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); -0.9 ps on global routes with the bus plan and no overflow | runs 31, 44 (open) |
-| Hold at FF | met with 5 ps uncertainty | slice +7.8 ps; top -59.8 ps at FF, -85.4 ps at SS (run 31), +10.0 ps at global route (run 44) | runs 15b, 31, 44 (top open) |
-| Skew 100 ps | across the hierarchy | slice alone 44.2 ps; across the hierarchy 198.4 ps at SS, 185.9 ps at FF on runs 31 and 12 | `skew-fdp_slice` on run 15b, `flat-timing` on run 31 (open) |
-| Clock slew 60 ps at TT | met | slice met (38.3 ps); top 223.5 ps at 5 of 12,759 clock pins | runs 15b, 31 (top open) |
-| Max transition on data nets | 90 ps | slice met (47 pins over in run 14, none in run 15b); top 25,693 pins over at SS, worst 397.4 ps | runs 15b, 31 (top open) |
+| Hold at FF | met with 5 ps uncertainty | slice +7.8 ps in func and shift; top -59.8 ps at FF, -85.4 ps at SS (run 31), +10.0 ps at global route (run 44) | runs 45, 31, 44 (top open) |
+| Skew 100 ps | across the hierarchy | slice alone 44.2 ps; across the hierarchy 198.4 ps at SS, 185.9 ps at FF on runs 31 and 12 | `skew-fdp_slice` on runs 15b and 45, `flat-timing` on run 31 (open) |
+| Clock slew 60 ps at TT | met | slice met (38.3 ps); top 223.5 ps at 5 of 12,759 clock pins (run 31); on the mended RTL's clock tree 133 clock pins over 60 ps at SS on placement estimates, the branch heads at 36.1 ps | runs 45, 31, 47 (top open) |
+| Max transition on data nets | 90 ps | slice met (none over in runs 15b and 45); top 25,693 pins over at SS, worst 397.4 ps | runs 45, 31 (top open) |
 | Slice utilization | 54% | 52.9% placed (run 07 outline), 58.4% routed | runs 07, 15b |
-| SLVT share | at most 32% of cells per level | slice 12.2%, top 8.7% (routed) | runs 15b, 31 |
-| Hold buffers | under 8% of cell area per level | slice 4.12%, top 3.67% (routed) | `check-cells` on runs 15b and 31 |
+| SLVT share | at most 32% of cells per level | slice 12.2% at a0 and a1, top 8.7% (routed) | `check-cells` on runs 45, 46 and 31 |
+| Hold buffers | under 8% of cell area per level | slice 4.12% (a1 4.11%), top 3.67% (routed) | `check-cells` on runs 45, 46 and 31 |
 | Cells | about 50,000 a slice and 47,000 top after synthesis (size bars 100,000 and 94,000) | 50,285 a slice (synthesis), 68,320 routed; top 47,255 (synthesis), 109,218 routed (run 31), 100,313 at global route with the bus plan (run 33) | runs 15b, 31, 33 |
 | Outline | die area at most 25,410 and 260,000 um2 | slice 224.0 by 113.4 um (25,401 um2); top 1,141.9 by 227.6 um (259,896 um2, 5.0:1) | runs 14, 31 |
-| Static IR drop | 0.8% slice, 1.2% top | slice 0.62% on the worst rail; top 2.482% VDD, 2.424% VSS at the slices' supply nodes, 1.24% at the top's own cells | run 15b sign-off; `signoff --only power,ir` on run 31 (top open) |
-| DRC, LVS | clean | slice clean; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 15b, 31 (top open) |
-| a1 ECO | within 2% of instances per level, then sign-off at a1 | slice 0.852% (488 added, 79 resized, 15 moved), setup +4.0 ps, hold +2.0 ps at 10 ps uncertainty, routing, DRC and LVS clean, but 42 pins over 70 ps (worst 104.5 ps) and the RTL comparison failing; top not run | run 43 sign-off at a1 (open) |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.62% on the worst rail (a1 0.65%); top 2.482% VDD, 2.424% VSS at the slices' supply nodes, 1.24% at the top's own cells | runs 45 and 46 sign-off; `signoff --only power,ir` on run 31 (top open) |
+| DRC, LVS | clean | slice clean at a0 and a1; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 45, 46, 31 (top open) |
+| a1 ECO | within 2% of instances per level, then sign-off at a1 | slice 0.852% (488 added, 79 resized, 15 moved), setup +4.0 ps, hold +2.0 ps at 10 ps uncertainty in func and shift, RTL comparison, routing, DRC and LVS clean, but 42 pins over 70 ps (worst 104.5 ps); top not run | run 46 sign-off at a1 (open) |
 
 ## RTL freeze
 
 The RTL is frozen at commit 311a531 (the slice's RTL has not changed since
 commit aeab72a). From then on an RTL change needs a reason from a sign-off
-report, a review or a failing test, and its commit states it. One change
-has been made since: commit ab65a48 merges each side's completion buses in a
-module that synthesis keeps, because the top's trial global route overflowed
-where both buses of a side ran to a four-input OR at the centre (run 25).
+report, a review or a failing test, and its commit states it. Three
+changes have been made since, all in the top:
+
+- Commit ab65a48 merges each side's completion buses in a module that
+  synthesis keeps, because the top's trial global route overflowed where
+  both buses of a side ran to a four-input OR at the centre (run 25).
+- Commit bbf6642 indexes the memory arbiter's slices unsigned. The size
+  cast of a signed sum gave slices 2 and 3 the indices -2 and -1 in a
+  simulator that follows IEEE 1800, so their requests were never granted
+  there (the four-state check now sends a read from each slice).
+- Commit bbf6642 also keeps the configuration master from starting a
+  request again that was high through a core reset, so the answer
+  registers cannot change while the APB side may still take them
+  (`make core-reset-read`).
 
 ## Closed and open
 
@@ -99,30 +111,33 @@ placement, power grid, scan and placement of both levels from committed
 scripts, and the top's register stages on its long paths (run 06). The
 slice is built from RTL to GDS and its views by `make route`, with its clock
 gates split at their registers into one tree (run 14), and its sign-off run
-gives SIGNOFF PASS (run 15b): setup +11.1 ps at SS, hold +7.8 ps at FF,
+gives SIGNOFF PASS (runs 15b and 45): setup +11.1 ps at SS, hold +7.8 ps at FF,
 port skew 23.9 ps, no data pin over 90 ps, DRC, LVS, routing, the grid,
 power (44.1 mW) and IR drop (0.62%). Its own checks pass: the register
 spread of 44.2 ps (`skew-fdp_slice`), hold buffers at 4.12% of the cell
 area and SLVT at 12.2% (`check-cells-fdp_slice`), and the scan shift
-through its four chains. The top is routed
+through its four chains (run 45). The top is routed
 to GDS by `make top` (run 31, one round of detailed routing), and on it the
 sign-off command passes the gate-level runs, equivalence, the RTL
 comparison, structure, crossings, placement, the grid, the macros, the
 corners, power (224.5 mW at the workload's activity) and the DRC deck's
 comparison of the GDS with the database. Its cell mix is met, and the scan
 shift simulation passes through all 20 chains of the routed top and slices
-(runs 30 and 31). The own four-state simulation passes on the RTL of commit
-311a531 (`runs/own_checks.rst`). CI runs its steps side by side in 14.6
+(runs 30 and 31). The own four-state simulation, with a read from each
+slice, and the CTRL read across a core reset pass on the RTL of commit
+bbf6642 (`runs/own_checks.rst`). CI runs its steps side by side in 14.6
 minutes on 15 cores (commit bff30aa).
 
 Nothing is open at the slice for a0. At a1 the slice needs a second round
-of slew repair on its extracted a1 wires, and the failing RTL comparison
-of its a1 netlist must be explained (run 43).
+of slew repair on its extracted a1 wires for its 42 pins over 70 ps
+(run 46). The slice's hand-off views and reports have not been rebuilt
+since the shift constraints changed.
 
-Open at the top: a slew pass on the global routes that the setup repair
-changed, then the detailed route with the bus plan, which has not been
-run (runs 32 to 44 stopped at global route; run 44 is the first without
-overflow and with timing on its global routes);
+Open at the top: the global route stage on the mended RTL and the new
+clock tree (run 47), with its second slew pass, then the detailed route
+with the bus plan, which has not been run (runs 32 to 44 stopped at global
+route; run 44 is the first without overflow and with timing on its global
+routes); the register tree's leaf buffers over 60 ps (run 47);
 every top row of `signoff/pending`, which still gives run 31's figures for
 setup, hold, port skew, clock and data slew, IR drop, DRC, LVS and routing;
 flat timing and skew across the hierarchy on the new levels; the a1 ECO;
@@ -150,7 +165,7 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 | `make signoff` | `make top`, then each level's a1 ECO on its a0 database (with the slice's a1 views) and its flop check, the sign-off command on both levels at a0 and at a1, and the own checks at each revision. Every step runs and ends with one line, a step whose inputs did not build fails without running, and the target fails at the end if any step failed |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (run on the slice's a0 database; the others wait for their final databases) |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
-| `make own-checks` | The project's own checks on the final views: four-state reset simulation, SLVT and hold-buffer share, scan shift through every chain, and clock skew and flat timing across the levels (`make fourstate`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
+| `make own-checks` | The project's own checks on the final views of the revision `CHECK_REV` (a0 unless given): four-state reset simulation with a read from each slice, the CTRL read across a core reset, SLVT and hold-buffer share, scan shift through every chain, and clock skew and flat timing across the levels (`make fourstate`, `core-reset-read`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the landing
 checks side by side as make jobs. Results go to `build/`, which is not part
