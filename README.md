@@ -25,8 +25,8 @@ runs named with them, at the commits given in their records.
   scan shift now timed through the clock gates. Its figures are in
   `runs/signoff.csv`, and run 15b's own checks (cell mix, skew, scan
   shift) pass again on it. Its hand-off views and timing reports (`make
-  handoff-a0-fdp_slice`) were built from run 15b's database, before the
-  shift constraints changed.
+  handoff-a0-fdp_slice`) were rebuilt from it and agree with the sign-off
+  command in both modes (`runs/handoff_fdp_slice.rst`).
 - `fdp_slice` a1 is not signed off. Its ECO (run 46, commit ab947b6)
   added 488 cells, resized 79 and moved 15, 0.852% of a0's 68,320 (the
   frozen check's figures). On its database the sign-off command passes
@@ -36,7 +36,8 @@ runs named with them, at the commits given in their records.
   comparison and the record failed only on their pending rows, which are
   removed. It fails on 42 data pins over 70 ps in the per-source counters
   (worst 104.5 ps), which stand in `signoff/pending`. The flop check
-  passes and the a1 views were written (`runs/46_slice_a1_shift.rst`).
+  passes, and the a1 views and hand-off (`make handoff-a1-fdp_slice`) were
+  written from its database (`runs/46_slice_a1_shift.rst`).
 - `fdp_top` is not signed off and has not been routed in detail since its
   bus plan. Its last routed database is run 31's (commit 22114db), whose
   misses stand in `signoff/pending`. Its RTL changed in commit bbf6642
@@ -130,8 +131,7 @@ minutes on 15 cores (commit bff30aa).
 
 Nothing is open at the slice for a0. At a1 the slice needs a second round
 of slew repair on its extracted a1 wires for its 42 pins over 70 ps
-(run 46). The slice's hand-off views and reports have not been rebuilt
-since the shift constraints changed.
+(run 46).
 
 Open at the top: the global route stage on the mended RTL and the new
 clock tree (run 47), with its second slew pass, then the detailed route
@@ -163,7 +163,7 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 | `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (RTL to GDS took 59 minutes on eight threads in run 42, 34 of them in the detailed route) |
 | `make top` | `make route`, then the top with its corridor plan through scan chains, clock tree, global and detailed route (up to 30 rounds), fill, final database and GDS on the routed slice's views (global placement to the end of global route took 3.1 hours on six threads in run 44, most of it in the repair on global routes; the detailed route with the plan has not been timed) |
 | `make signoff` | `make top`, then each level's a1 ECO on its a0 database (with the slice's a1 views) and its flop check, the sign-off command on both levels at a0 and at a1, and the own checks at each revision. Every step runs and ends with one line, a step whose inputs did not build fails without running, and the target fails at the end if any step failed |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (run on the slice's a0 database; the others wait for their final databases) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (run on the slice's a0 and a1 databases of runs 45 and 46; the top's wait for its final databases) |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
 | `make own-checks` | The project's own checks on the final views of the revision `CHECK_REV` (a0 unless given): four-state reset simulation with a read from each slice, the CTRL read across a core reset, SLVT and hold-buffer share, scan shift through every chain, and clock skew and flat timing across the levels (`make fourstate`, `core-reset-read`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
 
