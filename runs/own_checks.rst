@@ -382,8 +382,10 @@ trial, so only the assertion saw the hazard in this zero-delay simulation.
 On run 45's slice (a0) and run 46's (a1), ``check-cells-fdp_slice`` passes
 with SLVT at 12.2% at both revisions and hold buffers at 4.12% and 4.11%
 of the cell area, ``skew-fdp_slice`` gives 44.2 ps over 12,473 flops (31.9
-ps on setup paths, 26.8 ps on hold paths), and the scan shift passes
-through the four chains of the a0 netlist. Flat timing and the top's
+ps on setup paths, 26.8 ps on hold paths) at a0 and 44.6 ps (32.5 and
+27.2 ps) at a1 with ``CHECK_REV=a1``, and the scan shift passes through the
+four chains of both revisions' netlists, the a1 netlist held to a0's chain
+list. Flat timing and the top's
 checks were not run, since the top has no routed database on the mended
 RTL.
 
