@@ -602,25 +602,30 @@ $(1)_ECO_RUN   = env FLOW_DIR=$(CURDIR)/flow BUILD=$(CURDIR)/build/$(1)/$(ECO_RE
                    TOP_LAYER=$(TOP_LAYER_$(1)) SLICE_VIEWS=$(CURDIR)/$(ECO_SLICE) \
                    DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen
 
-$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco,flow/eco.tcl $(CORNERS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(ECO_BASE) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS) $(ECO_ROUTE_ROUNDS)))
+$(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/eco,flow/eco.tcl flow/extract.tcl $(CORNERS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(ECO_BASE) $(TOP_LAYER_$(1)) $(DONT_USE_CELLS) $(ECO_ROUTE_ROUNDS)))
 $(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/final,$(FINAL_$(1)) $(DRIVE_$(1)) $(CORNERS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
 $(eval $(call content_stamp,build/$(1)/$(ECO_REV)/stamps/gds,$(PLATFORM_DIR)/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(ECO_LEFS_$(1)) $(ECO_GDS_$(1))))
 
 # Repair, legal placement and the route of the changed nets on a0's
-# database, then the drive step, fill and the final database as in a0. The
-# route holds the whole level in memory, so the stage waits for room.
-build/$(1)/$(ECO_REV)/route.odb build/$(1)/$(ECO_REV)/eco_cells.txt &: build/$(1)/$(ECO_BASE)/final.odb build/$(1)/$(ECO_BASE)/final.spef build/$(1)/$(ECO_REV)/stamps/eco $(ECO_INPUTS_$(1))
-	@until [ $$$$(awk '/MemAvailable/ { print int($$$$2 / 1048576) }' /proc/meminfo) -ge $(ECO_ROUTE_GB) ]; do \
-	  echo "$(1): $(ECO_REV) eco waits for $(ECO_ROUTE_GB) GB"; sleep 300; done
-	@for try in 1 2 3 4 5; do \
-	  $(MAKE) --no-print-directory eco-stage-$(1) && exit 0; \
-	  grep -q "joins the retry list" $$($(1)_ECO_BUILD)/logs/eco.log || exit 1; \
-	done; exit 1
+# database, then a second round on the first's extracted wires, then the
+# drive step, fill and the final database as in a0. The route holds the
+# whole level in memory, so each round waits for room.
+build/$(1)/$(ECO_REV)/eco_first.odb: build/$(1)/$(ECO_BASE)/final.odb build/$(1)/$(ECO_BASE)/final.spef build/$(1)/$(ECO_REV)/stamps/eco $(ECO_INPUTS_$(1))
+	$$(call eco_round,$(1),first)
 
-# One try of the ECO stage. A route that stops on a pin without access
-# adds it to the stage's retry list, and the next try frees its net too.
-eco-stage-$(1):
-	$$(call eco_stage,$(1),flow/eco.tcl,eco,ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS))
+build/$(1)/$(ECO_REV)/eco_first.spef: build/$(1)/$(ECO_REV)/eco_first.odb
+	$$(call eco_stage,$(1),flow/extract.tcl,eco_first_extract,DATABASE=$$(CURDIR)/$$< SPEF=$$(CURDIR)/$$@)
+
+build/$(1)/$(ECO_REV)/route.odb: build/$(1)/$(ECO_REV)/eco_first.odb build/$(1)/$(ECO_REV)/eco_first.spef build/$(1)/$(ECO_REV)/stamps/eco
+	$$(call eco_round,$(1),second)
+
+# One try of an ECO round. A route that stops on a pin without access adds
+# it to the round's retry list, and the next try frees its net too.
+eco-first-$(1):
+	$$(call eco_stage,$(1),flow/eco.tcl,eco_first,ECO_ROUND=first ECO_WIRE_SCALE=1.0 ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_FROM=$(CURDIR)/build/$(1)/$(ECO_BASE)/final.odb ECO_SPEF=$(CURDIR)/build/$(1)/$(ECO_BASE)/final.spef ECO_TO=$(CURDIR)/build/$(1)/$(ECO_REV)/eco_first.odb)
+
+eco-second-$(1):
+	$$(call eco_stage,$(1),flow/eco.tcl,eco_second,ECO_ROUND=second ECO_WIRE_SCALE=1.1 ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_FROM=$(CURDIR)/build/$(1)/$(ECO_REV)/eco_first.odb ECO_SPEF=$(CURDIR)/build/$(1)/$(ECO_REV)/eco_first.spef ECO_TO=$(CURDIR)/build/$(1)/$(ECO_REV)/route.odb)
 
 build/$(1)/$(ECO_REV)/final.odb build/$(1)/$(ECO_REV)/final.def build/$(1)/$(ECO_REV)/final.v build/$(1)/$(ECO_REV)/final.spef &: build/$(1)/$(ECO_REV)/route.odb build/$(1)/$(ECO_REV)/stamps/final
 	$$(if $(DRIVE_$(1)),$$(call eco_stage,$(1),$(DRIVE_$(1)),slew_drive))
@@ -638,7 +643,17 @@ build/$(1)/$(ECO_REV)/final.gds: build/$(1)/$(ECO_REV)/final.def build/$(1)/$(EC
 
 eco-$(1): build/$(1)/$(ECO_REV)/final.gds
 
-.PHONY: eco-$(1) eco-stage-$(1)
+.PHONY: eco-$(1) eco-first-$(1) eco-second-$(1)
+endef
+
+# One ECO round of a level, with its tries: level and round
+define eco_round
+@until [ $$(awk '/MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo) -ge $(ECO_ROUTE_GB) ]; do \
+  echo "$(1): $(ECO_REV) eco waits for $(ECO_ROUTE_GB) GB"; sleep 300; done
+@for try in 1 2 3 4 5; do \
+  $(MAKE) --no-print-directory eco-$(2)-$(1) && exit 0; \
+  grep -q "joins the retry list" $($(1)_ECO_BUILD)/logs/eco_$(2).log || exit 1; \
+done; exit 1
 endef
 
 # One OpenROAD stage of the ECO: level, script, log name and further settings

@@ -1114,13 +1114,17 @@ Stage            Work
 Repair           The a0 database is read with its extracted parasitics. Clock nets and the buffers and inverters that drive them are marked dont_touch, and registers and clock gates are dont_use. Slew is repaired to 5% inside 70 ps, setup by sizing and pin swaps with 15 ps of margin, and hold with the HB delay cells and 5 ps of margin above the 10 ps uncertainty. Global routing follows each change incrementally.
 Legal placement  Every unchanged cell is locked, the new and resized cells are legalised, and each cell gets its a0 status back.
 Route            The changed nets lose their wires and are detail-routed in the same session, with every other net's a0 wires in place as regular wiring.
-Drive            On the extracted a1 wires, the driver of each pin within 5% of 70 ps takes the next faster threshold voltage of the same cell, as in a0's final stage, so no wire moves.
+Second round     The routed result is extracted, and repair, legal placement and route run once more on those wires, for the nets whose detailed route came out longer than their global route. The nets that this round changes are estimated with the layers' and the signal wire's resistance and capacitance 10% higher, because the first round's new nets came out up to 12% over their slew target.
+Drive            On the extracted a1 wires, the driver of each pin within 5% of 70 ps, and each gate on a path with less than 5 ps of setup slack, takes the next faster threshold voltage of the same cell, as in a0's final stage, so no wire moves.
 Final            Fill, database, DEF, netlist, parasitics and report, as in a0, then the GDS.
 ===============  ==============================================================
 
 The detailed router builds every tile of the level in its first round,
 whatever the number of nets it routes. On the slice it needed about 24 GB
-(run 40), and the stage waits for 24 GB of free memory.
+(run 40), and each round waits for 24 GB of free memory. A route that stops
+on a pin without an access point (DRT-1231) writes the pin to the round's
+retry list, and make starts the round again with that pin's net freed as
+well.
 
 10.3 Sign-off of a1
 -------------------

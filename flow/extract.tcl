@@ -12,6 +12,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
-foreach corner $::env(CORNERS) {
-  write_spef $::env(VIEWS)/$::env(LEVEL)_$corner.spef
+# One file for the ECO's second round, or one a corner for the hand-off
+if {[info exists ::env(SPEF)]} {
+  write_spef $::env(SPEF)
+} else {
+  foreach corner $::env(CORNERS) {
+    write_spef $::env(VIEWS)/$::env(LEVEL)_$corner.spef
+  }
 }

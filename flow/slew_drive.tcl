@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# slew_drive.tcl : faster drivers for the routed level's slew misses
+# slew_drive.tcl : faster drivers for the routed level's slew and setup
 # ----------------------------------------------------------------------------
 # Detailed routes lengthen a few nets past what repair on the global routes
 # saw (3 pins at up to 91.5 ps against 90 ps in run 15). The driver of each
@@ -79,6 +79,53 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+
+# Setup paths
+# A slew repair can lengthen a path that the extraction then finds short by
+# a few ps (-6.5 ps in run 48's a1 second round). Each gate on a path with
+# less than 5 ps of setup slack takes the next faster threshold voltage in
+# the same way, the worst paths first, until none is left or a round swaps
+# nothing. Registers, clock gates and clock buffers keep their cells.
+proc faster_master {master} {
+  if {[regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} {
+    return ${stem}L
+  }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} {
+    return ${stem}SL
+  }
+  return ""
+}
+
+for {set round 1} {$round <= 5} {incr round} {
+  set changed 0
+  set paths [find_timing_paths -path_delay max -slack_max 5 -group_path_count 200 -endpoint_path_count 1]
+  foreach path_end $paths {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] || [string match ICG* $master] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set faster [faster_master $master]
+      if {$faster eq ""} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      dict set swaps [$inst getName] $faster
+      incr changed
+    }
+  }
+  utl::report [format "Setup drive round %d: %d paths under 5 ps, %d gates made faster" $round [llength $paths] $changed]
+  if {$changed == 0} {
+    break
+  }
+}
+tee -file $::env(BUILD)/reports/slew_drive.txt {report_worst_slack -max -digits 1}
 
 set list [open $::env(BUILD)/slew_drive.txt w]
 dict for {name master} $swaps {
