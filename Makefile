@@ -494,6 +494,16 @@ scan-shift: build/scan/cells.v $(SCAN_NETLIST)
 	if [ $$status -ne 0 ] || ! grep -q '^PASS: ' $(SCAN_OUT)/run.log || grep -q '^FAIL' $(SCAN_OUT)/run.log; then \
 	  echo "FAIL: scan shift simulation, exit status $$status, see $(SCAN_OUT)/run.log"; exit 1; fi
 
+# Chain list of the top with its slices: chain 4s+c of the top is chain c
+# of slice s, and chains 16 to 19 are the top's own. The a1 ECO writes no
+# chain list, so a1 is held to a0's, as at the slice.
+TOP_SCAN_LIST = build/scan/top_chains.txt
+
+$(TOP_SCAN_LIST): build/fdp_slice/$(REV)/scan_chains.txt build/fdp_top/$(REV)/scan_chains.txt
+	@mkdir -p $(@D)
+	awk '$$1 == "chain" { for (slice = 0; slice < 4; slice++) print "chain", 4 * slice + $$2, $$3, "-", "-", $$6 }' $< > $@
+	awk '$$1 == "chain"' build/fdp_top/$(REV)/scan_chains.txt >> $@
+
 .PHONY: scan-shift
 
 # Flat timing of the top with its four slices, and clock skew of one level
@@ -547,7 +557,7 @@ $(foreach level,$(LEVELS),$(eval $(call skew_rules,$(level))))
 
 # Every own check but the floorplan's, on the final views of both levels at
 # CHECK_REV. The a1 ECO leaves registers and chains as they are and writes
-# no chain list, so the a1 slice is held to a0's.
+# no chain list, so a1 is held to a0's.
 own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
@@ -555,8 +565,9 @@ own-checks:
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_TOP=fdp_slice SCAN_CHAINS=4 SCAN_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  SCAN_LIST=build/fdp_slice/$(REV)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory $(TOP_SCAN_LIST) && \
 	$(MAKE) --no-print-directory scan-shift SCAN_TOP=fdp_top SCAN_CHAINS=20 \
-	  SCAN_NETLIST="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" || status=1; \
+	  SCAN_NETLIST="$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST)" SCAN_LIST=$(TOP_SCAN_LIST) || status=1; \
 	$(MAKE) --no-print-directory skew-fdp_slice || status=1; \
 	$(MAKE) --no-print-directory skew-fdp_top || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \

@@ -389,7 +389,28 @@ list. Flat timing and the top's
 checks were not run, since the top has no routed database on the mended
 RTL.
 
-10. Not checked
+10. Chain list of the top
+=========================
+
+The top's scan shift now gets a chain list too, made by
+``build/scan/top_chains.txt`` from both levels' stitching: chain 4s+c of
+the top is chain c of slice s, and chains 16 to 19 are the top's own. The
+top has no routed database on the mended RTL, so the check was run on the
+netlist of run 47's clock tree stage (``SCAN_DATABASE`` naming its
+``cts.odb``), with the net ``gate_scan_enable`` renamed by hand as the
+final stage renames it, and on run 45's slice netlist::
+
+    pass chain 7 shifts scan_in to scan_out       3116 flops, arrives straight as listed
+    pass chain 19 shifts scan_in to scan_out      100 flops, arrives straight as listed
+    pass every scan flop on one chain             62655 of 62655 scan flops
+    PASS: scan shift, 20 chains
+
+With chain 7 listed one flop longer, it fails::
+
+    FAIL chain 7 shifts scan_in to scan_out       3116 flops, arrives straight; 3117 flops, straight listed
+    FAIL: scan shift, 1 targets missed
+
+11. Not checked
 ===============
 
 The count of instances that the a1 ECO adds, resizes or moves is not
