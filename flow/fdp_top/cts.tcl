@@ -134,6 +134,100 @@ foreach entry $gated_registers {
 # SRAMs on the register tree
 source $::env(FLOW_DIR)/sram_clocks.tcl
 
+# Long tree nets
+# The tree builder's upper levels drive leaf buffers up to 250 um away on
+# M5, whose resistance then sets the slew (133 clock pins over 60 ps and 58
+# over 90 ps on placement estimates, run 47). The loads of each net with a
+# pin over 55 ps are split along x into groups of at most eight within
+# 35 um. Each group gets a buffer at its centre, fed by repeaters at most
+# 80 um apart from the driver, each of which drives one load. Groups left
+# on the driver within 35 um kept up to 99 ps, because the driver's wire to
+# every group still carried the whole net. The balance below takes the
+# added delay.
+# The clock port's net is left to the branch heads below.
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_span   [expr {35 * $units}]
+set split_reach  [expr {80 * $units}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]
+        && [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > 55.0} {
+      lappend split_nets $net
+      break
+    }
+  }
+}
+
+set split_count 0
+foreach net $split_nets {
+  set loads {}
+  set driver_point {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$iterm isOutputSignal]} {
+      set driver_point $point
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [concat $point [list $iterm]]
+    }
+  }
+  if {$driver_point eq {}} {
+    continue
+  }
+
+  set groups {}
+  set group {}
+  foreach load [lsort -integer -index 0 $loads] {
+    if {[llength $group] && ([lindex $load 0] - [lindex $group 0 0] > $split_span || [llength $group] == 8)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+
+  set index 0
+  foreach group $groups {
+    set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+    set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+    set prefix [$net getName]_split_$index
+    lassign $driver_point driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set repeaters [expr {int(ceil(double($distance) / $split_reach)) - 1}]
+    set feed $net
+    for {set step 0} {$step <= $repeaters} {incr step} {
+      set fraction [expr {double($step + 1) / ($repeaters + 1)}]
+      set buffer [odb::dbInst_create $block $split_master ${prefix}_$step]
+      set buffered [odb::dbNet_create $block ${prefix}_${step}_net]
+      $buffered setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $buffered
+      $buffer setLocation [expr {round($driver_x + ($x - $driver_x) * $fraction) - [$split_master getWidth] / 2}] \
+        [expr {round($driver_y + ($y - $driver_y) * $fraction)}]
+      $buffer setPlacementStatus PLACED
+      set feed $buffered
+      incr split_count
+    }
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    incr index
+  }
+}
+utl::report "[llength $split_nets] tree nets split with $split_count buffers"
+
+# Timing is read again, since the arrivals behind the new nets were not
+# updated without it (a test on run 47's tree kept the slew of 222.3 ps)
+read_sdc $::env(SDC_FLOW)
+
 # Gated branches against free ones
 detailed_placement
 source $::env(FLOW_DIR)/clock_balance.tcl
