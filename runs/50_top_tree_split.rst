@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 50: Top clock tree, long nets split
-=====================================
+=======================================
 
 Run 47's clock tree left 133 clock pins over the 60 ps limit at SS on
 placement estimates, 58 of them over 90 ps, all at leaf buffers of the

@@ -410,6 +410,13 @@ With chain 7 listed one flop longer, it fails::
     FAIL chain 7 shifts scan_in to scan_out       3116 flops, arrives straight; 3117 flops, straight listed
     FAIL: scan shift, 1 targets missed
 
+On run 48's a1 slice, ``check-cells-fdp_slice CHECK_REV=a1`` passes with
+SLVT at 12.3% (8,493 of 68,856 cells) and hold buffers at 4.10% of the cell
+area, ``skew-fdp_slice CHECK_REV=a1`` gives 44.6 ps over 12,473 flops (32.5
+ps on setup paths, 27.2 ps on hold paths), and the scan shift passes
+through the four chains of the sign-off command's a1 netlist, held to a0's
+chain list.
+
 11. Not checked
 ===============
 

@@ -27,32 +27,34 @@ runs named with them, at the commits given in their records.
   shift) pass again on it. Its hand-off views and timing reports (`make
   handoff-a0-fdp_slice`) were rebuilt from it and agree with the sign-off
   command in both modes (`runs/handoff_fdp_slice.rst`).
-- `fdp_slice` a1 is not signed off. Its ECO (run 46, commit ab947b6)
-  added 488 cells, resized 79 and moved 15, 0.852% of a0's 68,320 (the
-  frozen check's figures). On its database the sign-off command passes
-  27 checks, among them setup (+4.0 ps at SS), hold (+2.0 ps at FF with
-  10 ps of uncertainty, func and shift), equivalence, routing, DRC, LVS,
-  the grid and IR drop, and the RTL comparison's seven items; the
-  comparison and the record failed only on their pending rows, which are
-  removed. It fails on 42 data pins over 70 ps in the per-source counters
-  (worst 104.5 ps), which stand in `signoff/pending`. The flop check
-  passes, and the a1 views and hand-off (`make handoff-a1-fdp_slice`) were
-  written from its database (`runs/46_slice_a1_shift.rst`).
+- `fdp_slice` a1 is signed off. Its ECO runs in two rounds on run 45's
+  a0 database (run 48, scripts of commit 0a03a31): the first repairs on
+  the a0 wires, the second on the first round's extracted routes, and the
+  drive step then speeds up the last slew and setup paths by threshold
+  voltage. It added 536 cells, resized 147 and moved 15, 1.022% of a0's
+  68,320 (the frozen check's figures). `signoff run signoff/fdp_slice.toml
+  -D rev=a1 --record` gives SIGNOFF PASS (29 checks, setup +16.5 ps at
+  SS, hold +2.0 ps at FF with 10 ps of uncertainty in func and shift, no
+  data pin over 70 ps, RTL comparison, equivalence, DRC, LVS and routing
+  clean). The flop check and the cell mix pass, and the a1 views and
+  hand-off were written from its database (`runs/48_slice_a1_second_round.rst`).
 - `fdp_top` is not signed off and has not been routed in detail since its
   bus plan. Its last routed database is run 31's (commit 22114db), whose
   misses stand in `signoff/pending`. Its RTL changed in commit bbf6642
   (see RTL freeze), and run 47 took it on that RTL from synthesis to the
-  clock tree, where each clock branch now starts below the clock pin and
-  the branch heads' slew fell from up to 277.6 ps to 36.1 ps on placement
-  estimates (setup +2.8 ps, hold +4.9 ps after the stage). Run 44 (commit
-  9e5a221) had repaired on the earlier RTL's global routes with no
-  overflow, setup -0.9 ps and hold +10.0 ps, leaving 1,610 data pins over
-  90 ps; the global route stage now repairs slew once more after its
-  timing repair, which has not been run yet. The top's shift-mode timing
-  on extracted wires and its a1 ECO wait for a routed top.
+  clock tree. Run 49 ran its global route stage on that tree: the route
+  has no overflow, and the repair on the global routes took setup from
+  -102.2 ps at 746 endpoints to one endpoint left, but the stage's
+  repairs on global-route parasitics run on one thread at under 1,000
+  nets a minute here, so its last slew pass could not end in the time
+  available and it was stopped. Run 50 (commit d633492) splits the tree's long nets,
+  which on run 47's placement takes the clock pins over 60 ps from 133 to
+  6 and those over 90 ps from 58 to none; that tree has not been routed.
+  The top's shift-mode timing on extracted wires and its a1 ECO wait for a
+  routed top.
 
 Bench, coverage and mutant figures come from run 30's sign-off at commit
-32e364e, from the slice's sign-offs of runs 45 and 46, and for the top's
+32e364e, from the slice's sign-offs of runs 45 and 48, and for the top's
 mended RTL from `signoff run signoff/fdp_top.toml --only
 lock,design,bench,coverage,mutants` at commit bbf6642 (all five pass).
 The own four-state check and `make core-reset-read` pass on that RTL. CI
@@ -68,22 +70,22 @@ Targets against measured results:
 | Requests on `mreq_` in the workload | at least 950 per 1,000 cycles | 1,000 | bench run `workload` |
 | Ingress slot to `mreq_` | at most 10 cycles | 10 | bench run `latency` |
 | One slice alone, eight sources held back at eight outstanding | stated | 766 requests (37% reads), 281 read completions per 1,000 cycles | bench run `one_slice` |
-| Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | run 45 sign-off; the top's RTL checks at commit bbf6642 |
+| Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | runs 45 and 48 sign-off; the top's RTL checks at commit bbf6642 |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 16, slice 28 and 18 | the top's RTL checks at commit bbf6642; run 45 sign-off |
 | Core clock, slice | 1.0 GHz at SS with OCV | +11.1 ps setup on extracted parasitics; shift +9,011.1 ps at its 10 ns period | run 45 sign-off (met) |
 | Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); -0.9 ps on global routes with the bus plan and no overflow | runs 31, 44 (open) |
-| Hold at FF | met with 5 ps uncertainty | slice +7.8 ps in func and shift; top -59.8 ps at FF, -85.4 ps at SS (run 31), +10.0 ps at global route (run 44) | runs 45, 31, 44 (top open) |
+| Hold at FF | met with 5 ps uncertainty (10 ps at a1) | slice +7.8 ps in func and shift, a1 +2.0 ps; top -59.8 ps at FF, -85.4 ps at SS (run 31), +10.0 ps at global route (run 44) | runs 45, 48, 31, 44 (top open) |
 | Skew 100 ps | across the hierarchy | slice alone 44.2 ps; across the hierarchy 198.4 ps at SS, 185.9 ps at FF on runs 31 and 12 | `skew-fdp_slice` on runs 15b and 45, `flat-timing` on run 31 (open) |
-| Clock slew 60 ps at TT | met | slice met (38.3 ps); top 223.5 ps at 5 of 12,759 clock pins (run 31); on the mended RTL's clock tree 133 clock pins over 60 ps at SS on placement estimates, the branch heads at 36.1 ps | runs 45, 31, 47 (top open) |
-| Max transition on data nets | 90 ps | slice met (none over in runs 15b and 45); top 25,693 pins over at SS, worst 397.4 ps | runs 45, 31 (top open) |
+| Clock slew 60 ps at TT | met | slice met (38.3 ps); top 223.5 ps at 5 of 12,759 clock pins (run 31); on the mended RTL's clock tree 133 clock pins over 60 ps at SS on placement estimates (run 47), 6 with the long tree nets split, worst 73.8 ps (run 50) | runs 45, 31, 47, 50 (top open) |
+| Max transition on data nets | 90 ps (70 ps at a1) | slice met (none over in runs 15b and 45, none over 70 ps at a1 in run 48); top 25,693 pins over at SS, worst 397.4 ps | runs 45, 48, 31 (top open) |
 | Slice utilization | 54% | 52.9% placed (run 07 outline), 58.4% routed | runs 07, 15b |
-| SLVT share | at most 32% of cells per level | slice 12.2% at a0 and a1, top 8.7% (routed) | `check-cells` on runs 45, 46 and 31 |
-| Hold buffers | under 8% of cell area per level | slice 4.12% (a1 4.11%), top 3.67% (routed) | `check-cells` on runs 45, 46 and 31 |
+| SLVT share | at most 32% of cells per level | slice 12.2% at a0, 12.3% at a1, top 8.7% (routed) | `check-cells` on runs 45, 48 and 31 |
+| Hold buffers | under 8% of cell area per level | slice 4.12% (a1 4.10%), top 3.67% (routed) | `check-cells` on runs 45, 48 and 31 |
 | Cells | about 50,000 a slice and 47,000 top after synthesis (size bars 100,000 and 94,000) | 50,285 a slice (synthesis), 68,320 routed; top 47,255 (synthesis), 109,218 routed (run 31), 100,313 at global route with the bus plan (run 33) | runs 15b, 31, 33 |
 | Outline | die area at most 25,410 and 260,000 um2 | slice 224.0 by 113.4 um (25,401 um2); top 1,141.9 by 227.6 um (259,896 um2, 5.0:1) | runs 14, 31 |
-| Static IR drop | 0.8% slice, 1.2% top | slice 0.62% on the worst rail (a1 0.65%); top 2.482% VDD, 2.424% VSS at the slices' supply nodes, 1.24% at the top's own cells | runs 45 and 46 sign-off; `signoff --only power,ir` on run 31 (top open) |
-| DRC, LVS | clean | slice clean at a0 and a1; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 45, 46, 31 (top open) |
-| a1 ECO | within 2% of instances per level, then sign-off at a1 | slice 0.852% (488 added, 79 resized, 15 moved), setup +4.0 ps, hold +2.0 ps at 10 ps uncertainty in func and shift, RTL comparison, routing, DRC and LVS clean, but 42 pins over 70 ps (worst 104.5 ps); top not run | run 46 sign-off at a1 (open) |
+| Static IR drop | 0.8% slice, 1.2% top | slice 0.62% on the worst rail (a1 0.64%); top 2.482% VDD, 2.424% VSS at the slices' supply nodes, 1.24% at the top's own cells | runs 45 and 48 sign-off; `signoff --only power,ir` on run 31 (top open) |
+| DRC, LVS | clean | slice clean at a0 and a1; top 14,477 deck markers on 529 of 2,645 windows, 103,986 router markers, LVS 4,083 shorts and no open | runs 45, 48, 31 (top open) |
+| a1 ECO | within 2% of instances per level, then sign-off at a1 | slice 1.022% (536 added, 147 resized, 15 moved), SIGNOFF PASS at a1; top not run | run 48 sign-off at a1 (top open) |
 
 ## RTL freeze
 
@@ -120,7 +122,10 @@ port skew 23.9 ps, no data pin over 90 ps, DRC, LVS, routing, the grid,
 power (44.1 mW) and IR drop (0.62%). Its own checks pass: the register
 spread of 44.2 ps (`skew-fdp_slice`), hold buffers at 4.12% of the cell
 area and SLVT at 12.2% (`check-cells-fdp_slice`), and the scan shift
-through its four chains (run 45). The top is routed
+through its four chains (run 45). Its a1 ECO runs on that database in two
+rounds, and the sign-off command gives SIGNOFF PASS at a1 (run 48): setup
++16.5 ps, hold +2.0 ps at FF with 10 ps of uncertainty, no data pin over
+70 ps, 1.022% of the instances changed. The top is routed
 to GDS by `make top` (run 31, one round of detailed routing), and on it the
 sign-off command passes the gate-level runs, equivalence, the RTL
 comparison, structure, crossings, placement, the grid, the macros, the
@@ -132,19 +137,19 @@ slice, and the CTRL read across a core reset pass on the RTL of commit
 bbf6642 (`runs/own_checks.rst`). CI runs its steps side by side in 14.6
 minutes on 15 cores (commit bff30aa).
 
-Nothing is open at the slice for a0. At a1 the slice needs a second round
-of slew repair on its extracted a1 wires for its 42 pins over 70 ps
-(run 46).
+Nothing is open at the slice.
 
-Open at the top: the global route stage on the mended RTL and the new
-clock tree (run 47), with its second slew pass, then the detailed route
-with the bus plan, which has not been run (runs 32 to 44 stopped at global
-route; run 44 is the first without overflow and with timing on its global
-routes); the register tree's leaf buffers over 60 ps (run 47);
-every top row of `signoff/pending`, which still gives run 31's figures for
+Open at the top: the clock tree with the long nets split (run 50) and the
+global route stage on it, whose repairs on global-route parasitics take
+longer than the time a run had here (run 49 was stopped in them), then the
+detailed route with the bus plan, which has not been run (runs 32 to 44
+and 49 stopped at global route; runs 44 and 49 have no overflow); the six
+clock pins still over 60 ps and the four per-slice reset registers that
+widen the top's register spread to 102.6 ps on estimates (run 50); every
+top row of `signoff/pending`, which still gives run 31's figures for
 setup, hold, port skew, clock and data slew, IR drop, DRC, LVS and routing;
-flat timing and skew across the hierarchy on the new levels; the a1 ECO;
-and the hand-off views of the top and of a1. The cell counts are about
+flat timing and skew across the hierarchy on the new levels; the top's
+a1 ECO; and the top's hand-off views. The cell counts are about
 twice the first estimates, because the 512-bit buses are registered at
 every boundary (runs 01 and 06), and the locked size bars follow the
 corrected sizes.
@@ -165,10 +170,10 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 | `make place` | Both levels from RTL through placement, with cell counts, timing reports and pictures under `build/` |
 | `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (RTL to GDS took 59 minutes on eight threads in run 42, 34 of them in the detailed route) |
 | `make top` | `make route`, then the top with its corridor plan through scan chains, clock tree, global and detailed route (up to 30 rounds), fill, final database and GDS on the routed slice's views (global placement to the end of global route took 3.1 hours on six threads in run 44, most of it in the repair on global routes; the detailed route with the plan has not been timed) |
-| `make signoff` | `make top`, then each level's a1 ECO on its a0 database (with the slice's a1 views) and its flop check, the sign-off command on both levels at a0 and at a1, and the own checks at each revision. Every step runs and ends with one line, a step whose inputs did not build fails without running, and the target fails at the end if any step failed |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (run on the slice's a0 and a1 databases of runs 45 and 46; the top's wait for its final databases) |
+| `make signoff` | `make top`, then each level's a1 ECO in two rounds on its a0 database (with the slice's a1 views) and its flop check, the sign-off command on both levels at a0 and at a1, and the own checks at each revision. Every step runs and ends with one line, a step whose inputs did not build fails without running, and the target fails at the end if any step failed |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (run on the slice's a0 and a1 databases of runs 45 and 48; the top's wait for its final databases) |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
-| `make own-checks` | The project's own checks on the final views of the revision `CHECK_REV` (a0 unless given): four-state reset simulation with a read from each slice, the CTRL read across a core reset, SLVT and hold-buffer share, scan shift through every chain, and clock skew and flat timing across the levels (`make fourstate`, `core-reset-read`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
+| `make own-checks` | The project's own checks on the final views of the revision `CHECK_REV` (a0 unless given): four-state reset simulation with a read from each slice, the CTRL read across a core reset, SLVT and hold-buffer share, scan shift through every chain with the stitching's chain lengths and inversions, and clock skew and flat timing across the levels (`make fourstate`, `core-reset-read`, `check-cells`, `scan-shift`, `skew-LEVEL` and `flat-timing` run one each) |
 
 `.ci/run` installs what it needs and calls `make ci`, which runs the landing
 checks side by side as make jobs. Results go to `build/`, which is not part
