@@ -499,9 +499,12 @@ scan-shift: build/scan/cells.v $(SCAN_NETLIST)
 # chain list, so a1 is held to a0's, as at the slice.
 TOP_SCAN_LIST = build/scan/top_chains.txt
 
-$(TOP_SCAN_LIST): build/fdp_slice/$(REV)/scan_chains.txt build/fdp_top/$(REV)/scan_chains.txt
+# The lists come with each level's chains stage, so the list is made afresh
+# on every call and fails if either is missing.
+$(TOP_SCAN_LIST): FORCE
 	@mkdir -p $(@D)
-	awk '$$1 == "chain" { for (slice = 0; slice < 4; slice++) print "chain", 4 * slice + $$2, $$3, "-", "-", $$6 }' $< > $@
+	awk '$$1 == "chain" { for (slice = 0; slice < 4; slice++) print "chain", 4 * slice + $$2, $$3, "-", "-", $$6 }' \
+	  build/fdp_slice/$(REV)/scan_chains.txt > $@
 	awk '$$1 == "chain"' build/fdp_top/$(REV)/scan_chains.txt >> $@
 
 .PHONY: scan-shift
