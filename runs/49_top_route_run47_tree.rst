@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run 49: Top global route stage on run 47's tree
-==============================================
+===============================================
 
 Run 49 ran the top's global route stage (``flow/fdp_top/global_route.tcl``
 of commit 62e81a3, with its new slew pass after the timing repair) on run
@@ -37,8 +37,13 @@ in the unpacker's ingress queue as in run 44, and the repair left one::
   [INFO RSZ-0051] Resized 445 instances: 115 up, 0 up match, 0 down, 330 VT
   [WARNING RSZ-0062] Unable to repair all setup violations.
 
-Hold repair found 1,248 endpoints below its 10 ps margin, the worst at
--38.2 ps on a scan input of the ingress queue, HOLD_RESULT
+Hold repair then found 1,248 endpoints below its 10 ps margin, starting
+at -57.7 ps (TNS -16.26 ns) at ``u_rx_unpack/beat_data[117]``. After 990
+iterations it stood at -31.7 ps and -0.23 ns on scan inputs of the ingress
+queue, and it was still running when the run was stopped::
+
+        0 |       0 |       0 |            0 |    +0.0% | -57.704 | -16261.362 | u_rx_unpack/beat_data[117]$_DFF_P_/D
+      990 |      61 |      20 |            0 |    +0.1% | -31.733 | -226.987 | u_rx_unpack/u_queue/g_row[2].stored_request[154]$_DFF_P_/SI
 
 ==================================  ==============  ==============
 Figure                              Run 44          Run 49
@@ -48,7 +53,7 @@ Slew violations, first GR pass      2,828           2,723
 Buffers of that pass                4,217           4,084
 Setup before repair                 -160.4 ps       -102.2 ps
 Setup endpoints before, after       1,488, 3        746, 1
-Hold endpoints before repair        n/a             1,248
+Hold endpoints before repair        n/a             1,248 (-57.7 ps)
 ==================================  ==============  ==============
 
 2 What is open
