@@ -58,9 +58,9 @@ Bench, coverage and mutant figures come from run 30's sign-off at commit
 mended RTL from `signoff run signoff/fdp_top.toml --only
 lock,design,bench,coverage,mutants` at commit bbf6642 (all five pass).
 The own four-state check and `make core-reset-read` pass on that RTL. CI
-passed from a fresh clone of commit 40643db with an empty home in 2,271 s
+passed from a fresh clone of commit 46fd09a with an empty home in 2,041 s
 on 14 cores of a machine about half as fast as the one of the earlier CI
-figures (the later commits change documents and records only).
+figures (the later commits change documents only).
 `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
