@@ -8,7 +8,7 @@ register tree. Run 50 repeated the clock tree stage four times on run 47's
 placed database (``chains.odb`` of commit f7a996f) with a new step in
 ``flow/fdp_top/cts.tcl``, each in a build folder of its own
 (``build/fdp_top/b0`` to ``b3``, four threads). None of them went on to
-global routing, which takes most of a session on this machine.
+global routing, which takes about eight hours on this machine (run 49).
 
 1 Cause
 =======
