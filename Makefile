@@ -39,8 +39,10 @@ CTS_fdp_slice           = flow/cts.tcl
 CTS_fdp_top             = flow/fdp_top/cts.tcl
 CTS_SOURCES_fdp_slice   = flow/gate_split.tcl flow/clock_balance.tcl flow/sram_clocks.tcl
 CTS_SOURCES_fdp_top     = flow/gate_split.tcl flow/clock_balance.tcl flow/sram_clocks.tcl
+GRT_fdp_slice           =
+GRT_fdp_top             = flow/fdp_top/grt.tcl flow/fdp_top/route_layers.tcl
 GLOBAL_ROUTE_fdp_slice  = flow/global_route.tcl
-GLOBAL_ROUTE_fdp_top    = flow/fdp_top/global_route.tcl
+GLOBAL_ROUTE_fdp_top    = flow/fdp_top/global_route.tcl flow/fdp_top/route_layers.tcl
 ROUTE_fdp_slice         = flow/route.tcl
 ROUTE_fdp_top           = flow/fdp_top/route.tcl
 FINAL_fdp_slice         = flow/final.tcl
@@ -63,7 +65,7 @@ GDS_fdp_top         = $(GDS_fdp_slice) $(SLICE_VIEWS)/final.gds
 
 SLICE_VIEWS = build/fdp_slice/$(REV)
 
-.PHONY: all place route top signoff ci ci-flow check-floorplan model views clean $(foreach level,$(LEVELS),synth-$(level) cells-$(level) floorplan-$(level) macros-$(level) pdn-$(level) scan-$(level) global-$(level) place-$(level) report-$(level) chains-$(level) cts-$(level) global_route-$(level) route-$(level) final-$(level) gds-$(level))
+.PHONY: all place route top signoff ci ci-flow check-floorplan model views clean $(foreach level,$(LEVELS),synth-$(level) cells-$(level) floorplan-$(level) macros-$(level) pdn-$(level) scan-$(level) global-$(level) place-$(level) report-$(level) chains-$(level) cts-$(level) grt-$(level) global_route-$(level) route-$(level) final-$(level) gds-$(level))
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
@@ -118,6 +120,7 @@ $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/place,flow/place.tcl $(wild
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/report,flow/report.tcl $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_func.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1))))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/chains,$(CHAINS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) flow/libraries.tcl constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/cts,$(CTS_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) $(CTS_SOURCES_$(1)) $(CORNERS_$(1)) constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
+$(if $(GRT_$(1)),$(eval $(call content_stamp,build/$(1)/$(REV)/stamps/grt,$(GRT_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) $(CORNERS_$(1)) constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS))))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/global_route,$(GLOBAL_ROUTE_$(1)) $(wildcard flow/$(1)/wire_rc.tcl) $(CORNERS_$(1)) constraints/$(1)_flow.sdc constraints/$(1)_common.sdc,$(TOP_LAYER_$(1)) $(DONT_USE_CELLS)))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/route,$(ROUTE_$(1)),$(TOP_LAYER_$(1))))
 $(eval $(call content_stamp,build/$(1)/$(REV)/stamps/final,$(FINAL_$(1)) $(DRIVE_$(1)) $(CORNERS_$(1)) constraints/$(1)_func.sdc constraints/$(1)_common.sdc,))
@@ -169,8 +172,18 @@ build/$(1)/$(REV)/chains.odb: build/$(1)/$(REV)/place.odb build/$(1)/$(REV)/stam
 build/$(1)/$(REV)/cts.odb: build/$(1)/$(REV)/chains.odb build/$(1)/$(REV)/stamps/cts
 	$$(call openroad_stage,$(1),$(CTS_$(1)),cts)
 
+# A level with a route stage of its own saves its global route before the
+# repair on it, so that the repair can start again from the routes.
+ifneq ($(GRT_$(1)),)
+build/$(1)/$(REV)/grt.odb: build/$(1)/$(REV)/cts.odb build/$(1)/$(REV)/stamps/grt
+	$$(call openroad_stage,$(1),$(firstword $(GRT_$(1))),grt)
+
+build/$(1)/$(REV)/global_route.odb: build/$(1)/$(REV)/grt.odb build/$(1)/$(REV)/stamps/global_route
+	$$(call openroad_stage,$(1),$(firstword $(GLOBAL_ROUTE_$(1))),global_route)
+else
 build/$(1)/$(REV)/global_route.odb: build/$(1)/$(REV)/cts.odb build/$(1)/$(REV)/stamps/global_route
 	$$(call openroad_stage,$(1),$(GLOBAL_ROUTE_$(1)),global_route)
+endif
 
 build/$(1)/$(REV)/route.odb: build/$(1)/$(REV)/global_route.odb build/$(1)/$(REV)/stamps/route
 	$$(call openroad_stage,$(1),$(ROUTE_$(1)),route)
@@ -204,6 +217,7 @@ place-$(1):     build/$(1)/$(REV)/place.odb
 report-$(1):    build/$(1)/$(REV)/reports/place.txt
 chains-$(1):    build/$(1)/$(REV)/chains.odb
 cts-$(1):       build/$(1)/$(REV)/cts.odb
+grt-$(1):        build/$(1)/$(REV)/grt.odb
 global_route-$(1): build/$(1)/$(REV)/global_route.odb
 route-$(1):     build/$(1)/$(REV)/route.odb
 final-$(1):     build/$(1)/$(REV)/final.odb

@@ -1,135 +1,100 @@
 # ----------------------------------------------------------------------------
-# global_route.tcl : top repair, global route and antennas
+# global_route.tcl : top repair on global routes and antennas
 # ----------------------------------------------------------------------------
 
-read_db $::env(BUILD)/cts.odb
+read_db $::env(BUILD)/grt.odb
 source $::env(FLOW_DIR)/fdp_top/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-source $::env(FLOW_DIR)/fdp_top/wire_rc.tcl
+
+# Wire estimate of changed nets
+# The nets that repair makes here are short, and the router put them on M2
+# and M3, the layers of the platform's signal estimate: after two rounds
+# with the estimate of M4 to M7 that placement uses, a new 121 um net ran
+# 119 um on M3 and reached 172.1 ps (run 51).
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */ICGx*]
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
+source $::env(FLOW_DIR)/fdp_top/route_layers.tcl
+
 set report $::env(BUILD)/reports/global_route.txt
 file delete $report
 
-# Repair
-# Slew and capacitance of the nets that the clock tree stage's repair
-# loaded, then hold again, on placement parasitics, so that the route is
-# made once.
-# Slew 20% below the limit before and after hold repair, as in the slice,
-# so that hold buffers on long wires are sized too. Hold takes 10 ps, since
-# 20 ps added 4,484 hold buffers among the corridor's bus wires (run 24). The
-# HB delay cells serve hold repair alone, as in the slice.
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
-set_dont_use [get_lib_cells */HB*]
-repair_design -slew_margin 20 -cap_margin 10
-detailed_placement
-check_placement -verbose
-global_connect
-
-# Clock wires at the normal spacing
-# With the root nets' double spacing kept, the router gave up the rule on
-# one clock net after ten rounds (GRT-0273) and started its rounds again, a
-# second time on an APB clock net, and had not finished after 21 rounds
-# (run 26). The rule is taken off every net before routing, as in the slice.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
+# Figures on the current parasitics
+proc write_figures {report title} {
+  set out [open $report a]
+  puts $out "\n$title"
+  puts $out [format "  %-34s %10.1f ps" "worst setup slack" [sta::worst_slack -max]]
+  puts $out [format "  %-34s %10.1f ps" "worst hold slack" [sta::worst_slack -min]]
+  puts $out [format "  %-34s %10d" "setup endpoints failing" [sta::endpoint_violation_count max]]
+  puts $out [format "  %-34s %10d" "hold endpoints failing" [sta::endpoint_violation_count min]]
+  puts $out [format "  %-34s %10d" "pins over the transition limit" [sta::max_slew_violation_count]]
+  close $out
 }
 
-# Route
-# A sixth of every layer is held back for the detailed router, as in the
-# slice. Overflow that remains after ten rounds is written to the report,
-# which is read before detailed routing.
-set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.16
-
-# Corridor layers
-# The bus plan runs the corridors' wires on M4 and M6 and their drops on M5
-# and M7 (Whiting-FDP Specification, section 8.10). The router has no layer
-# range for a net of its own, so M2 is kept for the repeaters' pin access in
-# the corridors over the slices, where it offers a bus wire little room.
-# Every wire of a side's corridor passes its edge of the centre region, and
-# there the horizontal layers overflowed beside the core strap pair at x
-# 477.2 um (132 of 155 overflows, run 39a). M2 keeps its full capacity over
-# the 12 um of each corridor next to the edge, where a bus wire on it is
-# short.
-source $::env(FLOW_DIR)/fdp_top/plan.tcl
-set west_edge [expr {$slice_x1 + $slice_width}]
-set east_edge $slice_x2
-set north_low [expr {$slice_y + $slice_height + $slice_halo}]
-set south_high [expr {$slice_y - $slice_halo}]
-set edge_strip 12.0
-foreach region [list \
-  [list $core_left $north_low [expr {$west_edge - $edge_strip}] $core_top] \
-  [list [expr {$east_edge + $edge_strip}] $north_low $core_right $core_top] \
-  [list $core_left $core_bottom [expr {$west_edge - $edge_strip}] $south_high] \
-  [list [expr {$east_edge + $edge_strip}] $core_bottom $core_right $south_high] \
-] {
-  set_global_routing_region_adjustment $region -layer M2 -adjustment 0.6
+proc report_route_figures {report title} {
+  estimate_parasitics -global_routing
+  write_figures $report $title
 }
-
-# Pin access first, so that the guides start at the pins' access points
-pin_access
-
-# The router favours the lower layers, which left M7 at 0.9% of its
-# capacity while placement sized the corridor repeaters for M4 to M7. With
-# the resistance of each layer in its cost for the worst 30% of the nets,
-# setup on global route parasitics went from -437.8 to -280.8 ps and hold
-# from -100.1 to -45.9 ps (run 26).
-# With the edge strips, ten rounds of the router left two gcells north of
-# the western banks one track over (run 39c), so the top takes 30 rounds.
-tee -file $report -append [list global_route -allow_congestion -congestion_iterations 30 \
-  -resistance_aware -critical_nets_percentage 30 \
-  -congestion_report_file $::env(BUILD)/reports/congestion_route.rpt -verbose]
 
 # Repair on the global routes
-# The router keeps no routes to estimate from while overflow remains
-# (EST-0005, run 37), so such a route is saved under its own name for
-# reading and the stage stops before the detailed route. Otherwise slew,
-# setup and hold are repaired once more on the global routes, with the
-# slice's margins.
-# Each repair runs outside the router's incremental mode, which routed
-# every changed net again at once and kept the first slew pass over the
-# top's 110,639 nets going for over 20 minutes without an end (run 39e).
-# Changed nets keep placement estimates until the detailed placement after
-# the repair, whose changes alone are then routed again.
-if {[catch {estimate_parasitics -global_routing} message]} {
-  write_db $::env(BUILD)/global_route_overflow.odb
-  utl::error FDP 10 "global route left overflow, see reports/congestion_route.rpt: $message"
+# Repair reads the routes' parasitics from a SPEF written from them and
+# estimates the nets that it changes from placement. With the routes
+# themselves as the source, every change routed the changed nets again
+# over the whole grid, about two seconds a change at the top, and the first
+# slew pass of run 49 took about 130 minutes. The router records the
+# changes from -start_incremental on and routes them all at once after the
+# detailed placement. A second round repeats the repair on the routes of
+# the first round's changes, whose placement estimates are short.
+proc repair_on_routes {round} {
+  global report
+  set spef $::env(BUILD)/global_route_$round
+  estimate_parasitics -global_routing -spef_file $spef.spef
+  estimate_parasitics -placement
+  foreach scene {slow fast} {
+    read_spef -corner $scene ${spef}_$scene.spef
+  }
+  write_figures $report "Round $round, on the SPEF of the routes"
+  global_route -start_incremental
+  repair_design -slew_margin 25 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+  set_dont_use [get_lib_cells */HB*]
+
+  # Slew on the timing repair's changes
+  # The setup repair's buffers and resized drivers left 1,610 data pins
+  # over 90 ps with no slew pass after them (run 44).
+  repair_design -slew_margin 25 -cap_margin 10 -verbose
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_$round.rpt
+  file delete ${spef}_slow.spef ${spef}_fast.spef
+  report_route_figures $report "After repair round $round, on global route parasitics"
 }
-repair_design -slew_margin 25 -cap_margin 10 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
-set_dont_use [get_lib_cells */HB*]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_repair.rpt
+# Planned cells and wires
+# The router put up to 91 um of a 97 um hop on M2 and M3, because M4 and M6
+# cannot carry every corridor wire, and 1,209 repeater inputs of such hops
+# were over 90 ps on the routes, up to 175.2 ps (run 51). Repair on the
+# routes may therefore size the planned cells and buffer the wires between
+# them, which the stages before routing keep as the plan placed them.
+set block [ord::get_db_block]
+set released 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    incr released
+  }
+}
+utl::report "bus plan: $released planned cells and wires released to repair"
 
-# Slew on the routes of the timing repair
-# The setup repair's buffers and resized drivers are routed again after it,
-# and 1,610 data pins were over 90 ps on those routes with no slew pass
-# after them (run 44). Slew and capacitance are repaired once more, and only
-# their changes are routed.
-estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 10 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_slew.rpt
+report_route_figures $report "Before repair, on global route parasitics"
+repair_on_routes first
+repair_on_routes second
 
 # Antennas
 # The kit's technology LEF has no antenna rules and its libraries no diode,
@@ -139,7 +104,6 @@ check_antennas -report_file $::env(BUILD)/reports/global_route_antennas.rpt
 write_db $::env(BUILD)/global_route.odb
 
 # Reports on global route parasitics
-estimate_parasitics -global_routing
 tee -file $report -append {report_worst_slack -max -digits 1}
 tee -file $report -append {report_tns -max -digits 1}
 tee -file $report -append {report_worst_slack -min -digits 1}
