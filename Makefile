@@ -48,7 +48,7 @@ ROUTE_fdp_top           = flow/fdp_top/route.tcl
 FINAL_fdp_slice         = flow/final.tcl
 FINAL_fdp_top           = flow/fdp_top/final.tcl
 DRIVE_fdp_slice         = flow/slew_drive.tcl
-DRIVE_fdp_top           =
+DRIVE_fdp_top           = flow/slew_drive.tcl
 CORNERS_fdp_slice       = flow/corners.tcl
 CORNERS_fdp_top         = flow/fdp_top/corners.tcl flow/corners.tcl
 

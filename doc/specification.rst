@@ -807,8 +807,12 @@ after them into the corridor over S1 (run 38). The hop from the next column
 grows to at most 96.5 um, within the 100 um row of the table below.
 All these cells are placed by ``flow/fdp_top/buses.tcl`` before global
 placement, which finds the nets by their slice pins, and the wires between
-two of them are kept from further buffering. The script places 28,064
-buffers and 2,208 merge gates on 1,899 nets (run 32).
+two of them are kept from further buffering until the global route. The
+script places 28,064 buffers and 2,208 merge gates on 1,899 nets (run 32).
+The router puts part of many hops on M2 and M3, because M4 and M6 cannot
+carry every corridor wire, and such a hop can exceed the slew limit, so the
+repair on the global routes may size these cells and buffer their wires
+(run 51).
 
 The stage delay and slew of a BUFx6f chain were measured with OpenSTA on a
 chain of eight repeaters and distributed wires of the platform's layer

@@ -11,7 +11,12 @@
 # list that it writes.
 
 read_db $::env(BUILD)/route.odb
-source $::env(FLOW_DIR)/corners.tcl
+set level $::env(LEVEL)
+if {[file exists $::env(FLOW_DIR)/$level/corners.tcl]} {
+  source $::env(FLOW_DIR)/$level/corners.tcl
+} else {
+  source $::env(FLOW_DIR)/corners.tcl
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -37,7 +42,12 @@ set worst [slew_lines]
 if {[llength $worst] == 0} {
   utl::error FDP 21 "No data slew figure in report_check_types, so the slew misses cannot be judged."
 }
-set limit [lindex $worst 0 1]
+# The data limit is the largest, since clock pins have a lower one of their
+# own, which the constraints keep.
+set limit 0.0
+foreach entry [concat $worst [slew_lines -violators]] {
+  set limit [expr {max($limit, [lindex $entry 1])}]
+}
 set_max_transition [expr {0.95 * $limit}] [current_design]
 
 set block [ord::get_db_block]

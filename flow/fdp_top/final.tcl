@@ -8,6 +8,28 @@ source $::env(FLOW_DIR)/fdp_top/corners.tcl
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Net names apart from instance names
+# As in the slice, the gates' scan enable net shares its name with its
+# buffer, and Verilog readers refuse such a netlist.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    utl::report "net $name renamed ${name}_net"
+  }
+}
+
+# Faster drivers for the last slew and setup misses (slew_drive.tcl)
+if {[file exists $::env(BUILD)/slew_drive.txt]} {
+  set drive_list [open $::env(BUILD)/slew_drive.txt]
+  foreach line [split [string trim [read $drive_list]] "\n"] {
+    if {[regexp {^(\S+)\s+(\S+)$} $line -> name master]} {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  close $drive_list
+}
+
 # Fill
 # Plain fillers only, since decap cells placed after routing can break
 # spacing to the wires beside them. Each threshold flavour needs fillers of

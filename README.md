@@ -42,14 +42,14 @@ runs named with them, at the commits given in their records.
   bus plan. Its last routed database is run 31's (commit 22114db), whose
   misses stand in `signoff/pending`. Its RTL changed in commit bbf6642
   (see RTL freeze), and run 47 took it on that RTL from synthesis to the
-  clock tree. Run 49 ran its global route stage on that tree: the route
-  has no overflow, and the repair on the global routes took setup from
-  -102.2 ps at 746 endpoints to one endpoint left, but the stage's
-  repairs on global-route parasitics run on one thread at under 1,000
-  nets a minute here, so its last slew pass could not end in the time
-  available and it was stopped. Run 50 (commit d633492) splits the tree's long nets,
-  which on run 47's placement takes the clock pins over 60 ps from 133 to
-  6 and those over 90 ps from 58 to none; that tree has not been routed.
+  clock tree. Run 50 (commit d633492) splits the tree's long nets, which
+  on run 47's placement takes the clock pins over 60 ps from 133 to 6 and
+  those over 90 ps from 58 to none. Run 51 took that tree through the
+  global route (scripts of commit 4e971fb): the route has no overflow, and
+  the repair on its routes, which now reads them from a SPEF and routes its
+  changes once a round, ends in 22 minutes instead of about eight hours,
+  at -11.0 ps setup (7 endpoints), +9.9 ps hold at FF and 7 pins over
+  90 ps on global-route parasitics (`runs/51_top_route_repair_spef.rst`).
   The top's shift-mode timing on extracted wires and its a1 ECO wait for a
   routed top.
 
@@ -58,9 +58,8 @@ Bench, coverage and mutant figures come from run 30's sign-off at commit
 mended RTL from `signoff run signoff/fdp_top.toml --only
 lock,design,bench,coverage,mutants` at commit bbf6642 (all five pass).
 The own four-state check and `make core-reset-read` pass on that RTL. CI
-passed from a fresh clone of commit 46fd09a with an empty home in 2,041 s
-on 14 cores of a machine about half as fast as the one of the earlier CI
-figures (the later commits change documents only).
+passed from a fresh clone of commit 4e971fb with an empty home in 1,915 s
+with `CI_CORES=12`, beside the top's global route stage.
 `runs/runs.rst` lists every run with its record.
 
 Targets against measured results:
@@ -73,11 +72,11 @@ Targets against measured results:
 | Bench and coverage | 12 runs pass; 90% lines and branches | all pass; slice 98.9% and 98.8%, top 99.0% and 98.2% | runs 45 and 48 sign-off; the top's RTL checks at commit bbf6642 |
 | Mutants | 26 of 30 and 14 of 20 | top 28 and 16, slice 28 and 18 | the top's RTL checks at commit bbf6642; run 45 sign-off |
 | Core clock, slice | 1.0 GHz at SS with OCV | +11.1 ps setup on extracted parasitics; shift +9,011.1 ps at its 10 ns period | run 45 sign-off (met) |
-| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); -0.9 ps on global routes with the bus plan and no overflow | runs 31, 44 (open) |
-| Hold at FF | met with 5 ps uncertainty (10 ps at a1) | slice +7.8 ps in func and shift, a1 +2.0 ps; top -59.8 ps at FF, -85.4 ps at SS (run 31), +10.0 ps at global route (run 44) | runs 45, 48, 31, 44 (top open) |
+| Core clock, top | 1.0 GHz at SS with OCV | -435.6 ps routed (run 31); -11.0 ps at 7 endpoints on global routes with the bus plan, the mended RTL and no overflow | runs 31, 51 (open) |
+| Hold at FF | met with 5 ps uncertainty (10 ps at a1) | slice +7.8 ps in func and shift, a1 +2.0 ps; top -59.8 ps at FF, -85.4 ps at SS (run 31), +9.9 ps at FF at global route (run 51) | runs 45, 48, 31, 51 (top open) |
 | Skew 100 ps | across the hierarchy | slice alone 44.2 ps; across the hierarchy 198.4 ps at SS, 185.9 ps at FF on runs 31 and 12 | `skew-fdp_slice` on runs 15b and 45, `flat-timing` on run 31 (open) |
 | Clock slew 60 ps at TT | met | slice met (38.3 ps); top 223.5 ps at 5 of 12,759 clock pins (run 31); on the mended RTL's clock tree 133 clock pins over 60 ps at SS on placement estimates (run 47), 6 with the long tree nets split, worst 73.8 ps (run 50) | runs 45, 31, 47, 50 (top open) |
-| Max transition on data nets | 90 ps (70 ps at a1) | slice met (none over in runs 15b and 45, none over 70 ps at a1 in run 48); top 25,693 pins over at SS, worst 397.4 ps | runs 45, 48, 31 (top open) |
+| Max transition on data nets | 90 ps (70 ps at a1) | slice met (none over in runs 15b and 45, none over 70 ps at a1 in run 48); top 25,693 pins over at SS, worst 397.4 ps (run 31); 7 pins over at global route, worst 167.3 ps (run 51) | runs 45, 48, 31, 51 (top open) |
 | Slice utilization | 54% | 52.9% placed (run 07 outline), 58.4% routed | runs 07, 15b |
 | SLVT share | at most 32% of cells per level | slice 12.2% at a0, 12.3% at a1, top 8.7% (routed) | `check-cells` on runs 45, 48 and 31 |
 | Hold buffers | under 8% of cell area per level | slice 4.12% (a1 4.10%), top 3.67% (routed) | `check-cells` on runs 45, 48 and 31 |
@@ -139,11 +138,9 @@ minutes on 15 cores (commit bff30aa).
 
 Nothing is open at the slice.
 
-Open at the top: the clock tree with the long nets split (run 50) and the
-global route stage on it, whose repairs on global-route parasitics take
-longer than the time a run had here (run 49 was stopped in them), then the
-detailed route with the bus plan, which has not been run (runs 32 to 44
-and 49 stopped at global route; runs 44 and 49 have no overflow); the six
+Open at the top: the detailed route with the bus plan, which has not
+ended in a session (run 51's global route has no overflow and nearly
+meets timing, see Status); the six
 clock pins still over 60 ps and the four per-slice reset registers that
 widen the top's register spread to 102.6 ps on estimates (run 50); every
 top row of `signoff/pending`, which still gives run 31's figures for
@@ -169,7 +166,7 @@ Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
 | `make ci` | The test command, run side by side: sign-off's lock, design, bench, coverage and mutant checks at both levels, the slice through global placement with its constraint checks, `signoff run --early` on both levels, and the floorplan and scan target check |
 | `make place` | Both levels from RTL through placement, with cell counts, timing reports and pictures under `build/` |
 | `make route` | The slice through scan chains, clock tree, global and detailed route, fill, final database, GDS and its views from the final database (RTL to GDS took 59 minutes on eight threads in run 42, 34 of them in the detailed route) |
-| `make top` | `make route`, then the top with its corridor plan through scan chains, clock tree, global and detailed route (up to 30 rounds), fill, final database and GDS on the routed slice's views (global placement to the end of global route took 3.1 hours on six threads in run 44, most of it in the repair on global routes; the detailed route with the plan has not been timed) |
+| `make top` | `make route`, then the top with its corridor plan through scan chains, clock tree, global and detailed route (up to 30 rounds), the drive step of the slice, fill, final database and GDS on the routed slice's views (in run 51 the route stage `grt` took 4,006 s, 53 minutes of it in the router, and the repair on its routes 1,296 s, on eight threads; the detailed route with the plan has not been timed) |
 | `make signoff` | `make top`, then each level's a1 ECO in two rounds on its a0 database (with the slice's a1 views) and its flop check, the sign-off command on both levels at a0 and at a1, and the own checks at each revision. Every step runs and ends with one line, a step whose inputs did not build fails without running, and the target fails at the end if any step failed |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, the SDC of each mode, timing and pin reports and a manifest, for each revision and level, under `build/handoff` from the final databases (run on the slice's a0 and a1 databases of runs 45 and 48; the top's wait for its final databases) |
 | `make model` | The two Murphi models and their counterexample switches (outside CI) |
