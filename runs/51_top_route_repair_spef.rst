@@ -92,13 +92,37 @@ which has no overflow::
 No incremental route of the repair stage wrote a congestion report, which
 the router writes only when overflow remains.
 
-4 What is open
+4 Detailed route
+================
+
+The detailed route of 51c (``make route-fdp_top THREADS=12``,
+``flow/fdp_top/route.tcl`` with up to 30 rounds) ran beside a local CI
+run on five cores for part of its time. Its rounds gave::
+
+  round 0   112,107 violations   60.9 minutes   peak 33.2 GB
+  round 1    52,253 violations   72.8 minutes   peak 34.9 GB
+  round 2    49,978 violations   43.0 minutes   peak 34.9 GB
+
+After round 1 most markers were shorts and end-of-line keep-outs on M2,
+M3 and M4 (M2: 6,909 shorts, 8,619 keep-outs; M3: 9,760 shorts; M4: 6,731
+keep-outs), with 2,223 cut spacing markers on V3 and V4. Round 2 changed
+little (M3 shorts 9,501, M2 keep-outs 7,911). The stage was stopped at the
+start of round 3 because it could not end in the session's time, so it wrote
+no database and no marker report. On the slice, whose route ends
+after six rounds, rounds 1 and 2 also took about as long as round 0 and the count fell
+steeply only from round 3 on (25,386, 5,137, 4,035, 213, 18, 0).
+
+5 What is open
 ==============
 
 After 51c the worst setup paths run from ``u_rx_unpack/pending_position[3]``
 and ``beat_framed`` into the unpacker queue's lane data (-11.0 to -1.7 ps,
 five endpoints), and the core epoch's crossing into the APB side misses its
 1 ns bound by 4.1 ps. Seven wire buffer inputs are over 90 ps (worst
-167.3 ps at ``wire83472/A``), among the nets of the last round. The top has
-no drive step after routing yet, so these stay for an ECO on the routed
-database.
+167.3 ps at ``wire83472/A``), among the nets of the last round. The top's
+final stage now runs the slice's drive step after routing, which gives such
+drivers and path gates a faster threshold voltage, and what it leaves stays
+for an ECO on the routed database.
+
+The detailed route has to run to its end in a session of its own, about
+four hours or more at this rate, before the final stage and sign-off.

@@ -64,7 +64,7 @@ Run  Level and change                    Stage        WNS (ps)    TNS (ns)   Hol
 48   ``fdp_slice`` a1, second round      sign-off     +16.5       0          +2.0    n/a       0        1.022% changed
 49   ``fdp_top``, route, run 47's tree   global rt.   -102.2      -18.45     n/a     0         n/a      stopped in setup repair
 50   ``fdp_top``, tree nets split        clock tree   +4.7        n/a        +7.8    n/a       n/a      6 clock pins over 60 ps
-51   ``fdp_top``, repair by SPEF         global rt.   -11.0       -0.027     +9.9    0         n/a      7 pins over 90 ps
+51   ``fdp_top``, repair by SPEF         global rt.   -11.0       -0.027     +9.9    0         49,978   7 pins over 90 ps
 ===  ==================================  ===========  ==========  =========  ======  ========  =======  =======================
 
 Records: ``01_slice_trial_synthesis.rst``, ``02_slice_trial_placement.rst``,
@@ -108,7 +108,8 @@ sign-off command's at a1, and its DRC count is the deck's, as are runs
 their figures are that stage's on placement parasitics. Run 49 was stopped
 in its setup repair on the global routes, and its slack is the repair's
 first figure there. Run 51's figures are its global route stage's on
-global route parasitics, after the second round of 51c.
+global route parasitics, after the second round of 51c, and its DRC count
+is the detailed router's violations after round 2, when it was stopped.
 Run 30's are the sign-off command's on run 29's database, and its DRC count
 is the deck's on 529 of the top's 2,645 windows, as is run 31's on its own
 database; run 31's worst setup slack is one scan hop, and its worst
